@@ -51,24 +51,12 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Functional ports
 # Every flop takes its scan input in this mode, so these ports carry no data
-# that the tester uses. They get the scan pins' 20 ns budget against
-# shift_clk0 so that every path into and out of them stays timed.
+# that the tester uses. They keep 10 ns outside against shift_clk0 so that
+# every path through them stays timed in a single period: the group 1 edge
+# comes 16.7 ns after shift_clk0 and the group 2 edge 16.7 ns before it.
 set functional_inputs [get_ports {core_if_req core_if_addr* core_d_req core_d_we core_d_be* core_d_addr* core_d_wdata* core_rf*_ra* core_rf*_rb* core_rf*_we core_rf*_wa* core_rf*_wdata* ahb_hrdata* ahb_hready ahb_hresp ring_sel ring_in}]
 set functional_outputs [get_ports {core_if_ready core_if_valid core_if_rdata* core_if_err core_d_ready core_d_valid core_d_rdata* core_d_err core_rf*_rdata* core_fault ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ring_out}]
-set_input_delay {*}$shift0 -max 20.0 $functional_inputs
+set_input_delay {*}$shift0 -max 10.0 $functional_inputs
 set_input_delay {*}$shift0 -min 0.0 $functional_inputs
-set_output_delay {*}$shift0 -max 20.0 $functional_outputs
+set_output_delay {*}$shift0 -max 10.0 $functional_outputs
 set_output_delay {*}$shift0 -min 0.0 $functional_outputs
-
-# Take functional ports one edge later
-# An input that changes 20 ns after shift_clk0 comes after the next group 1
-# edge (16.7 ns), so group 1 takes it one edge later. Group 2 launches 16.7 ns
-# before the next shift_clk0 edge, less than the 20 ns that the outputs keep
-# outside, so they are taken one shift_clk0 edge later. Neither path carries
-# data in this mode: every flop is a scan flop whose SCE pin is scan_en, held
-# at 1 here, so it loads SCD and never D, and the tester does not sample the
-# functional outputs while it shifts.
-set_multicycle_path -setup 2 -from $functional_inputs -to [get_clocks shift_clk1]
-set_multicycle_path -hold 1 -from $functional_inputs -to [get_clocks shift_clk1]
-set_multicycle_path -setup 2 -from [get_clocks shift_clk2] -to $functional_outputs
-set_multicycle_path -hold 1 -from [get_clocks shift_clk2] -to $functional_outputs

@@ -95,7 +95,10 @@ East edge: ring and scan
 
 The ring pins have 16 ns of outside delay against ``ring_clk``. The scan pins have 20 ns
 in shift mode, ``scan_in`` and ``scan_phase`` against ``shift_clk0`` and ``scan_out``
-against ``shift_clk2``.
+against ``shift_clk2``. In shift mode the core, AHB and ring pins carry no data, and they
+keep 10 ns of outside delay against ``shift_clk0``. That fits within one period for every
+group, since the group 1 edge comes 16.7 ns after ``shift_clk0`` and the group 2 edge
+16.7 ns before it, so no multicycle path is needed.
 
 ========================  ===  ====  ===================================================
 Port                      Dir  Bits  Function

@@ -3,10 +3,15 @@ include = "signoff/barometer.limits.toml"
 design = "design.json"
 patience = 4.0
 
+# The layout under judgement; the timing ECO reads the parasitics that
+# sign-off extracts from the routed database before it (-D layout=...)
+[vars]
+layout = "build/barometer/final"
+
 [files]
 synth = "build/barometer/synth.v"
-odb = "build/barometer/final.odb"
-gds = "build/barometer/final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # Modes
 [[mode]]
@@ -26,12 +31,12 @@ input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 modes = ["func"]
 
-# In shift mode the functional ports carry no data; they take the scan
-# pins' 20 ns so that every path through them stays timed.
+# In shift mode the functional ports carry no data. They keep 10 ns outside
+# against shift_clk0, which every group meets in one period with no exception.
 [[timing.port]]
 name = ["core_*", "ahb_*", "ring_*"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 modes = ["shift"]
 
 # Macro models with the bench's fault injection
