@@ -44,8 +44,19 @@ $(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/5_1_grt.odb flow/route.tcl
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_shift.odb flow/route.tcl
 	$(STAGE_LOG) $(BACKEND) STEP=detailed INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_route.log
 
+# Extract the routed layout as sign-off does
+# The timing ECO reads these parasitics, since the flow's own extraction
+# came out 0.5 ns more optimistic than sign-off's at the slow corner.
+$(BUILD_DIR)/eco_parasitics/done: $(BUILD_DIR)/5_route.odb $(SDC_FILES)
+	$(STAGE_LOG) signoff run $(CONFIG) --only parasitics -D layout=$(BUILD_DIR)/5_route -j $(JOBS) --out $(BUILD_DIR)/eco_parasitics 2>&1 | tee $(BUILD_DIR)/logs/5_4_parasitics.log
+	touch $@
+
+# Repair the routed layout against those parasitics
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/eco_parasitics/done flow/eco.tcl
+	$(STAGE_LOG) $(BACKEND) SPEF_DIR=$(BUILD_DIR)/eco_parasitics/parasitics INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_eco.log
+
 # Write the final database, netlist, parasitics and abstract
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_route.odb flow/finish.tcl $(SDC_FILES)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_eco.odb flow/finish.tcl $(SDC_FILES)
 	$(STAGE_LOG) $(BACKEND) STEP=final CORNER=slow INPUT_DB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef $(BUILD_DIR)/barometer.lef: $(BUILD_DIR)/final.odb ;

@@ -1,0 +1,172 @@
+# Timing ECO on the routed database
+#
+# Repairs setup, hold, slew and capacitance against the parasitics that the
+# sign-off command extracted from the routed layout, one corner each, then
+# reroutes only the nets whose pins changed. Cells that were placed before
+# the ECO stay where they are; new and resized cells are legalized around
+# them.
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set spef_dir $::env(SPEF_DIR)
+set_thread_count 6
+
+proc log {text} {
+  puts "eco: $text"
+}
+
+# Read the three corners
+define_corners slow typ fast
+foreach corner {slow typ fast} cells {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} srams {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $macros {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$srams.lib
+  }
+}
+read_db $::env(INPUT_DB)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set block [ord::get_db_block]
+
+# Read the sign-off parasitics, one file a corner
+foreach corner {slow typ fast} {
+  set files [glob -nocomplain $spef_dir/*$corner*.spef]
+  if {[llength $files] != 1} {
+    error "eco: expected one $corner SPEF in $spef_dir, found [llength $files]"
+  }
+  read_spef -corner $corner [lindex $files 0]
+  log "read [lindex $files 0] for the $corner corner"
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Snapshot the cells and the pins on each net
+proc snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Mend the hold misses that repair left
+# repair_timing stops short of a few endpoints whose driver net also feeds a
+# setup-critical pin. Each gets a buffer or a small delay cell on its own load
+# pin where the pin's setup slack pays for the slow-corner delay.
+proc mend_hold {} {
+  set found {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    lappend found [get_full_name [$end pin]] [$end slack]
+  }
+  set mended 0
+  foreach {name slack} $found {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    lassign [expr {$slack < -0.05 ? {sg13g2_dlygate4sd1_1 0.6} : {sg13g2_buf_1 0.25}}] cell cost
+    if {$setup < $cost} {
+      log "$name: hold [format %.3f $slack] ns, setup [format %.3f $setup] ns leaves no room"
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_$mended
+    incr mended
+  }
+  log "mended [expr {[llength $found] / 2}] hold endpoints with $mended cells"
+}
+
+# Take the fill out
+remove_fillers
+lassign [snapshot $block] cells_before nets_before
+
+# Repair on the extracted parasitics
+# The timer keeps the extracted values of nets that the repair leaves alone
+# and estimates the new and changed ones from their placement.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+
+# Repair hold in fine steps
+# The port paths into macro pins have a narrow window between hold at the
+# fast corner and setup at the slow one, which a 1 ns delay cell overshoots.
+set_dont_use {sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.03
+mend_hold
+
+# Legalize only the new and resized cells
+# Every other cell is locked while the placer runs, then released.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Find the nets to reroute: new nets, nets whose pins changed, and nets on
+# a cell that was resized or moved
+lassign [snapshot $block] cells_after nets_after
+set touched_cells {}
+dict for {name figures} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $figures} {
+    dict set touched_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+log "[dict size $touched_cells] cells added, resized or moved; wires of $rerouted nets removed"
+global_route -end_incremental
+
+# Route the changed nets, repair antennas, and fill
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter 40 -verbose 1
+foreach round {1 2 3} {
+  if {![check_antennas -report_file $::env(REPORT_DIR)/eco_antenna_$round.rpt]} break
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter 40 -verbose 1
+}
+check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+write_db $::env(OUTPUT_DB)
