@@ -441,7 +441,9 @@ after the reset pin rises. A pin that rises close to an edge may miss that edge.
    * - Register-file ports
      - Writes are ignored and the read data is 0. A write still in the port register
        when the reset asserts is dropped. A write or read presented in the first cycle
-       after the release is served as usual.
+       after the release is served as usual. The contents are undefined after the
+       reset, because a slice in progress can leave words complemented, so a register
+       must be written before it is read.
      - No effect.
    * - ``core_fault``
      - Low.

@@ -159,6 +159,11 @@ a write only in a cycle in which the write port register holds no core write. No
 write can then land on the edge of an engine read or of its direct write-back, and two
 writes never meet on one array edge. The array has no reset.
 
+The contents of a register file are undefined after a core reset. A slice that is running
+on the register file when ``rst_n`` asserts can leave words complemented in the array,
+and the flags that would correct them on a read are reset with the engine. The cores must
+therefore write a register before they read it after a reset, as they do after power-up.
+
 Online test
 -----------
 
