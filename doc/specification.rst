@@ -13,6 +13,10 @@ cache is made in the arrival cycle, and any partition boundary would cut it. Wha
 at each port and in each ring register is specified in the Barometer-OST interface, and
 what the chip must provide is in the Barometer-OST integration notes.
 
+The RTL is frozen. It has not changed since the registered engine grant (run 09), and the
+routed layout of run 12 was built from it. A change after the freeze needs a reason from
+a report, a review or a failing test.
+
 Units
 -----
 
@@ -544,7 +548,7 @@ Floorplan
 
 The die is a 1.6:1 rectangle whose long edges face the cores (north) and the bus fabric
 (south), at 52% utilization. The utilization is the area of placed standard cells and
-macros over the core area. The outline is fixed at RTL freeze from the measured areas.
+macros over the core area. The outline was fixed at RTL freeze from the measured areas.
 
 Each cache is a block of four macros around one horizontal logic channel, in a corner of
 the north side, with the instruction cache to the west and the data cache to the east. The
@@ -612,14 +616,19 @@ Outline
 
 The plan estimated the standard cells at 700,000 um2 after the clock tree and repair. With
 the macros that makes 1,279,854 um2, and at 52% a core of about 2,461,000 um2, or about
-1,984 by 1,240 um at 1.6:1. The first placed netlist with two engines has 840,134 um2 of
-cells after scan replacement and repair. With 10% more for the tree and hold buffers
-(estimate) and the macros, 52% needs a core of about 2.89 mm2, and the flow now uses a die
-of 2,176 by 1,360 um, at which the placed utilization is about 49%. The final outline,
-core area and pin and tap positions are to be fixed at RTL freeze from the measured areas.
+1,984 by 1,240 um at 1.6:1. The first placed netlist with two engines had 840,134 um2 of
+cells after scan replacement and repair, and the flow was given a die of 2,176 by 1,360 um
+for it.
+
+The outline was fixed at RTL freeze from the routed layout of the frozen RTL (run 12).
+After scan stitching, the clock trees, hold and timing repair, antenna diodes and the timing
+ECO, the standard cells take 922,361 um2 (fill cells aside) and the macros 579,854 um2,
+together 1,502,215 um2. At 52% that needs a core of 2,888,875 um2. The die is therefore
+fixed at 2,176 by 1,360 um (2.959 mm2, 1.6:1), whose core of 2,156.64 by 1,341.90 um
+(2,893,995 um2) gives a utilization of 51.9%.
 
 North and south pins alternate between Metal2 and Metal4 on the 0.48 um grid, so a gap
-takes two pins for each 0.96 um. With the current outline the gaps that port signals cross
+takes two pins for each 0.96 um. With the fixed outline the gaps that port signals cross
 have this room:
 
 =============================  ========  ====  ===========
@@ -685,10 +694,10 @@ the scheduler, the AHB master and the core side of the ring are in group 2. Engi
 ``clk_group0``, and engine 1 is on ``clk_group1`` when it serves the data cache (three or
 four engines). With two engines all four banks of register file 1 are in group 1, and the
 top bank (rows 24 to 31) of register file 0 is in group 2. The plan had put all engines in
-group 2, which gave that group 58% of the flops at the first synthesis, and the Barometer-
-OST design review records the change (F10). The current stitched netlist has 6,893 chained
-flops in eight chains of 861 or 862, with 35.3%, 27.8% and 37.0% in groups 0, 1 and 2. A
-full load takes 862 shift cycles, or 43.1 us at 20 MHz.
+group 2, which gave that group 58% of the flops at the first synthesis, and the
+Barometer-OST design review records the change (F10). The stitched netlist of run 12 has
+7,004 chained flops in eight chains of 875 or 876, with 35.5%, 27.3% and 37.2% in groups
+0, 1 and 2. A full load takes 876 shift cycles, or 43.8 us at 20 MHz.
 
 Cell count
 ~~~~~~~~~~

@@ -47,16 +47,32 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_shift.odb flow/route.tcl
 # Extract the routed layout as sign-off does
 # The timing ECO reads these parasitics, since the flow's own extraction
 # came out 0.5 ns more optimistic than sign-off's at the slow corner.
-$(BUILD_DIR)/eco_parasitics/done: $(BUILD_DIR)/5_route.odb $(SDC_FILES)
-	$(STAGE_LOG) signoff run $(CONFIG) --only parasitics -D layout=$(BUILD_DIR)/5_route -j $(JOBS) --out $(BUILD_DIR)/eco_parasitics 2>&1 | tee $(BUILD_DIR)/logs/5_4_parasitics.log
-	touch $@
+define extract_for_eco
+	$(STAGE_LOG) signoff run $(CONFIG) --only parasitics -D layout=$(BUILD_DIR)/$(1) -j $(JOBS) --out $(BUILD_DIR)/eco$(2)_parasitics 2>&1 | tee $(BUILD_DIR)/logs/5_4_parasitics_$(2).log
+	touch $(BUILD_DIR)/eco$(2)_parasitics/done
+endef
 
-# Repair the routed layout against those parasitics
-$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/eco_parasitics/done flow/eco.tcl
-	$(STAGE_LOG) $(BACKEND) SPEF_DIR=$(BUILD_DIR)/eco_parasitics/parasitics INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_eco.log
+# Repair the routed layout against those parasitics, in two rounds
+# The second round starts from the first one's routes, whose rerouted nets
+# came out a little longer than their estimates.
+define eco_round
+	$(STAGE_LOG) $(BACKEND) SPEF_DIR=$(BUILD_DIR)/eco$(2)_parasitics/parasitics INPUT_DB=$(BUILD_DIR)/$(1).odb OUTPUT_DB=$(BUILD_DIR)/5_eco$(2).odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_eco_$(2).log
+endef
+
+$(BUILD_DIR)/eco1_parasitics/done: $(BUILD_DIR)/5_route.odb $(SDC_FILES)
+	$(call extract_for_eco,5_route,1)
+
+$(BUILD_DIR)/5_eco1.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/eco1_parasitics/done flow/eco.tcl
+	$(call eco_round,5_route,1)
+
+$(BUILD_DIR)/eco2_parasitics/done: $(BUILD_DIR)/5_eco1.odb $(SDC_FILES)
+	$(call extract_for_eco,5_eco1,2)
+
+$(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco1.odb $(BUILD_DIR)/eco2_parasitics/done flow/eco.tcl
+	$(call eco_round,5_eco1,2)
 
 # Write the final database, netlist, parasitics and abstract
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_eco.odb flow/finish.tcl $(SDC_FILES)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_eco2.odb flow/finish.tcl $(SDC_FILES)
 	$(STAGE_LOG) $(BACKEND) STEP=final CORNER=slow INPUT_DB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef $(BUILD_DIR)/barometer.lef: $(BUILD_DIR)/final.odb ;
