@@ -52,8 +52,8 @@ define extract_for_eco
 	touch $(BUILD_DIR)/eco$(2)_parasitics/done
 endef
 
-# Repair the routed layout against those parasitics, in two rounds
-# The second round starts from the first one's routes, whose rerouted nets
+# Repair the routed layout against those parasitics, in three rounds
+# Each round starts from the previous one's routes, whose rerouted nets
 # came out a little longer than their estimates.
 define eco_round
 	$(STAGE_LOG) $(BACKEND) SPEF_DIR=$(BUILD_DIR)/eco$(2)_parasitics/parasitics INPUT_DB=$(BUILD_DIR)/$(1).odb OUTPUT_DB=$(BUILD_DIR)/5_eco$(2).odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_eco_$(2).log
@@ -71,8 +71,14 @@ $(BUILD_DIR)/eco2_parasitics/done: $(BUILD_DIR)/5_eco1.odb $(SDC_FILES)
 $(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco1.odb $(BUILD_DIR)/eco2_parasitics/done flow/eco.tcl
 	$(call eco_round,5_eco1,2)
 
+$(BUILD_DIR)/eco3_parasitics/done: $(BUILD_DIR)/5_eco2.odb $(SDC_FILES)
+	$(call extract_for_eco,5_eco2,3)
+
+$(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco2.odb $(BUILD_DIR)/eco3_parasitics/done flow/eco.tcl
+	$(call eco_round,5_eco2,3)
+
 # Write the final database, netlist, parasitics and abstract
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_eco2.odb flow/finish.tcl $(SDC_FILES)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_eco3.odb flow/finish.tcl $(SDC_FILES)
 	$(STAGE_LOG) $(BACKEND) STEP=final CORNER=slow INPUT_DB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef $(BUILD_DIR)/barometer.lef: $(BUILD_DIR)/final.odb ;

@@ -91,6 +91,52 @@ proc mend_hold {} {
   log "mended [expr {[llength $found] / 2}] hold endpoints with $mended cells"
 }
 
+# Buffer the nets that repair_design leaves over their limits
+# On routed nets its rebuffering can fail (RSZ-0075), which left two macro
+# outputs over their capacitance limit and a 420 um net from an o21ai_1 over
+# the slew limit. Each such net gets a buffer: near its driver for a
+# capacitance miss, halfway to its loads for a slew miss.
+proc mend_electrical {} {
+  tee -quiet -variable report "report_check_types -max_slew -max_capacitance -violators"
+  set nets {}
+  set kind slew
+  foreach line [split $report "\n"] {
+    if {[string match "max capacitance*" $line]} { set kind capacitance }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {[dict exists $nets [$net getName]] && $kind eq "slew"} continue
+    dict set nets [$net getName] [list $net $kind]
+  }
+  set count 0
+  dict for {name figures} $nets {
+    lassign $figures net kind
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set load_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set share [expr {$kind eq "capacitance" ? 0.1 : 0.5}]
+    set x [expr {($driver_x + $share * ($load_x - $driver_x)) / 1000.0}]
+    set y [expr {($driver_y + $share * ($load_y - $driver_y)) / 1000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -location [list $x $y] \
+      -buffer_name eco_drive_$count -net_name eco_drive_$count
+    log "$name: $kind over its limit, buffered at [format %.1f $x] [format %.1f $y] um"
+    incr count
+  }
+  log "buffered $count nets over their slew or capacitance limit"
+}
+
 # Take the fill out
 remove_fillers
 lassign [snapshot $block] cells_before nets_before
@@ -100,7 +146,11 @@ lassign [snapshot $block] cells_before nets_before
 # and estimates the new and changed ones from their placement.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+mend_electrical
+
+# Repair setup with room for the reroute
+# Rerouted nets came out up to 0.15 ns slower than their estimates here.
+repair_timing -setup -setup_margin 0.2
 
 # Repair hold in fine steps
 # The port paths into macro pins have a narrow window between hold at the
