@@ -622,8 +622,8 @@ for it.
 
 The outline was fixed at RTL freeze from the routed layout of the frozen RTL (run 12).
 After scan stitching, the clock trees, hold and timing repair, antenna diodes and the timing
-ECO, the standard cells take 922,388 um2 (fill cells aside) and the macros 579,854 um2,
-together 1,502,242 um2. At 52% that needs a core of 2,888,927 um2. The die is therefore
+ECO, the standard cells take 922,572 um2 (fill cells aside) and the macros 579,854 um2,
+together 1,502,426 um2. At 52% that needs a core of 2,889,281 um2. The die is therefore
 fixed at 2,176 by 1,360 um (2.959 mm2, 1.6:1), whose core of 2,156.64 by 1,341.90 um
 (2,893,995 um2) gives a utilization of 51.9%.
 

@@ -16,6 +16,11 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
 07   RTL     2176 x 1360  groute  -0.693    -38.46    +0.050  0         not run  not read
 09   RTL     2176 x 1360  placed  +0.105    0.00      -0.133  not run   not run  859,937
 10   RTL     2176 x 1360  routed  -1.032    -61.69    -0.028  (c)       0 (d)    921,334
+11   RTL     2176 x 1360  groute  -0.090    n/a       -0.075  0         not run  (e)
+12   RTL     2176 x 1360  placed  +0.016    0.00      -0.100  not run   not run  not read
+12   RTL     2176 x 1360  groute  -0.169    n/a       -0.087  0         not run  not read
+12   RTL     2176 x 1360  routed  -0.83     -84.82    -0.02   0         0 (d)    (f)
+12   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (g)      922,572
 ===  ======  ===========  ======  ========  ========  ======  ========  =======  ===========
 
 (a) measured after the repair_timing trial on that database.
@@ -25,7 +30,13 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
     of them Min_Area (runs/10_route_signoff.rst). Run 10's timing is the sign-off
     command's, over both modes and all corners.
 
+(e) the rejected select-last write data of run 11, 41,276 cells without buffers.
+(f) run 12's routed row is the sign-off command's extraction read in the first ECO session.
+(g) see runs/12_eco_signoff.rst. Run 12's ECO row is the sign-off command's timing of the
+    final layout over both modes and all corners.
+
 Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place.rst,
 04_outline_and_repair.rst, 05_scan_enable_tree.rst, 06_place.rst, 07_port_buffers.rst,
 08_early_constraints.rst (signoff --early on the placed database), 09_grant_register.rst, 10_route_signoff.rst,
+11_write_data_select.rst, 12_eco_signoff.rst, 13_mutants.rst,
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
