@@ -99,3 +99,42 @@ path, at the fast corner::
 
 Clock skew at the registers is 0.405 ns, port skew 0.256 ns and clock slew 116 ps
 (typical corner).
+
+The other parts on the same layout:
+
+==========================================  =======  ==============================================
+checks                                      verdict  figure
+==========================================  =======  ==============================================
+lock, design, bench, coverage, mutants      pass     coverage 99.5% of lines, 98.8% of branches;
+                                                     mutants 27 of 30 and 19 of 20
+size, structure, equiv, rtl, crossings      pass
+gatesim                                     pass     all twelve runs on both netlists, four starts
+placement, grid, macros, antenna, routing   pass     0 rule markers, 0 opens, 0 shorts; 3.93 m of
+                                                     wire, 425,538 vias
+power, ir                                   pass     70.39 mW in the workload window (typical);
+                                                     0.47% (VDD) and 0.43% (VSS) static drop
+corners, parasitics, clocks, sdc,           pass
+exceptions, constrained
+goals                                       pass     run with bench and placement
+lvs                                         pass     12 of 12 items
+drc                                         running  eight of nine deck runs done, 0 errors; the
+                                                     extra0 deck had not finished when this landed
+==========================================  =======  ==============================================
+
+The project's own checks on the final layout (``make`` of each check target) all passed:
+utilization 51.92%, skew 0.395 ns in the core domain and 0.337 ns in the worst shift
+group, hold buffers 0.71% of the cell area, eight chains of 875 or 876 flops with groups of
+35.5%, 27.3% and 37.2%, a shift-mode static drop of 1.07% (VSS) and 0.87% (VDD) at the
+peak of an alternating pattern (105 mW, typical corner), every chain shifting its pattern
+with no wrong bit, and no control output unknown after reset in four-state simulation.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was started with an empty ``HOME`` in a clean clone of commit 6cf47da
+(one ECO round), whose benches were moved to commit d0895e6 before its sign-off step. It
+reached the GDS and the views in 2 h 19 min, alongside the other runs of this record, with
+the same global-route and first-round ECO figures as run 12. Its sign-off run was stopped
+after 59 minutes, while ``drc`` was still running; by then every other check had run and
+LVS had passed, and the failures were the stale rows of the open-items list plus the slack
+and electrical items that rounds 2 and 3 later closed. The own checks were not reached.

@@ -3,11 +3,16 @@ barometer,bench_pass_cycles,206281
 barometer,bench_power_window_end_ns,56663
 barometer,bench_power_window_start_ns,56263
 barometer,bench_word_idle_cycles,14
+barometer,cell_area_um2,922572
+barometer,core_area_um2,2.894e+06
+barometer,die_area_um2,2.95936e+06
 barometer,excepted_endpoints,800
 barometer,exceptions,12
 barometer,hold_slack_ns,0.048775
 barometer,max_delays_ns,8.333
 barometer,period_ns,8.333
+barometer,power_mw,70.39
 barometer,setup_slack_ns,0.024409
 barometer,synth_cells,46204
 barometer,timed_endpoints,31676
+barometer,wire_length_um,3.93493e+06

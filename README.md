@@ -9,56 +9,80 @@ slice table in a 256x32 macro and keeps each slice's predicted signature and sta
 two more. The same engines run a destructive March C- for production test. The block is
 built in IHP SG13G2 for 120 MHz, with staggered-clock scan in three groups.
 
-![Placed layout](runs/barometer_place.png)
+![Routed layout](runs/barometer_final.png)
 
 The picture (drawn by `flow/picture.py` at 3 um a pixel, fill cells left out) shows the
-routed layout of run 10: the instruction cache's four macros in the north-west corner,
+routed layout of run 12: the instruction cache's four macros in the north-west corner,
 the data cache's in the north-east corner, the three scheduler macros along the south
 edge, and the flops coloured by scan group (blue 0, red 1, green 2).
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the models, the constraints and
-the flow through placement meet their targets. The layout is routed (run 10), and the
-first whole pass of the sign-off command on it misses setup by 1.03 ns at the slow
-corner, hold by up to 28 ps, and has slew, capacitance, routing-rule and netlist
-simulation misses; `signoff/pending` lists every open item with its figure. The RTL is
-not frozen yet.
+The RTL is frozen, and the die is fixed at 2,176 x 1,360 um. Run 12 took the frozen RTL to
+a routed GDS with three rounds of a timing ECO on the sign-off command's own parasitics.
+Every check of the sign-off command passes on that layout in both modes and at every
+corner, except DRC, whose extra0 deck had not finished when this landed (the other eight
+deck runs found no error), and so do the project's own checks. The checks were run in six
+parts side by side with `--only` (timing; layout; drc; lvs; logic and gatesim; the project
+checks), so the design is **not signed off**: no single whole run has given SIGNOFF PASS
+yet, and `make signoff` has not been run end to end on the current flow from a clean
+checkout. `signoff/pending` lists every open item of the sign-off command.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, twelve runs on the RTL | pass | pass | `make test` |
+| bench, twelve runs on the RTL | pass | pass | run 12 sign-off (bench) |
 | full test pass at a quarter of cycles idle | 600,000 cycles | 206,281 cycles | bench `+test=workload` |
 | idle cycles per word | 14 | 14 | bench `+test=workload` |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 / 17 | `make test` |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | `make test` (coverage) |
-| bench on the synthesized netlist, four starts | pass | pass, all twelve runs | run 10 sign-off (gatesim) |
-| bench on the final netlist, four starts | pass | **11 of 12 runs**; `+test=resets` fails | run 10 sign-off (gatesim) |
-| protocol models | no error or deadlock, 5 minutes each | pass, 123 s and 29 s | `make model` |
-| cells after synthesis, ENGINES = 2, buffers aside | about 31,000 planned | 40,261 | run 09 |
-| macro area | at least 579,800 um2 | 579,854 um2 | run 09 |
-| utilization, cells and macros over the core | 52% | 49.8% at placement | run 09 |
-| placed func setup WNS, slow corner | -0.42 ns or better at placement | +0.105 ns | run 09 |
-| placed shift setup WNS, slow corner | 0 | +4.424 ns | run 09 |
-| largest scan group share | 40% | 37.2% (group 2) | run 09 |
-| scan chains balanced | within 2% | 876 and 875 flops | run 10 |
-| clock skew at the registers (sign-off) | 0.6 ns | 0.465 ns | run 10 |
-| shift group 2 against its ring branch | 0.6 ns | 0.07 ns after balancing | run 10 tree |
-| utilization after routing | 52% | 51.9% (2,176 x 1,360 um die) | run 10, `check_utilization.py` |
-| routed setup, func, slow corner | 0 | **-1.032 ns** (219 endpoints) | run 10 sign-off |
-| routed setup, typical and fast corners; shift | 0 | +0.92, +1.59; +5.23 ns | run 10 sign-off |
-| routed hold, worst of both modes | 0 | **-0.028 ns** (one endpoint) | run 10 sign-off |
-| netlists equal to synthesis and RTL (equiv, rtl) | pass | pass | run 10 sign-off |
-| routing rules (sign-off checker) | 0 markers | **19,574**, mostly Min_Area | run 10 sign-off |
-| static IR drop, func workload window (typical corner) | 1.6% at the peak | 0.50% (VSS), 0.46% (VDD) at 69.1 mW | run 10 sign-off |
-| static IR drop, shift mode, alternating pattern in every chain | 1.6% at the peak | 0.86% (VDD), 0.83% (VSS) at 96 mW | first back-end pass, `check_ir_shift.py` |
-| hold buffers, share of cell area | 8% | 0.70% | first back-end pass, `check_holdshare.py` |
-| LVS (pins and ports against the database) | clean | pass, 12 of 12 items | run 10 sign-off |
-| DRC (kit deck) | clean | not finished when this landed | run 10 sign-off |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | run 12 sign-off (mutants) |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | run 12 sign-off (coverage) |
+| bench on the synthesized and final netlists, four starts | pass | pass, all twelve runs | run 12 sign-off (gatesim) |
+| netlists equal to synthesis and RTL (equiv, rtl) | pass | pass | run 12 sign-off |
+| crossings, structure, size | pass | pass | run 12 sign-off |
+| protocol models | no error or deadlock, 5 minutes each | pass, 123 s and 29 s | `make model` (earlier machine) |
+| cells after synthesis, ENGINES = 2, buffers aside | about 31,000 planned | 40,261 (46,204 with buffers) | run 12 |
+| macro area | at least 579,800 um2 | 579,854 um2 | run 12 |
+| utilization, cells and macros over the core | 52% | 51.92% (2,176 x 1,360 um die) | run 12, `check_utilization.py` |
+| routed setup, func, slow / typical / fast | 0 | +0.024 / +1.118 / +1.649 ns | run 12 sign-off (slack) |
+| routed hold, func, slow / typical / fast | 0 | +0.259 / +0.149 / +0.049 ns | run 12 sign-off (slack) |
+| routed setup, shift, slow | 0 | +3.708 ns | run 12 sign-off (slack) |
+| routed hold, shift, slow / typical / fast | 0 | +0.259 / +0.160 / +0.089 ns | run 12 sign-off (slack) |
+| slew, capacitance, fanout, port buffers | none over | none over | run 12 sign-off (electrical) |
+| clock skew at the registers (sign-off) | 0.6 ns | 0.405 ns | run 12 sign-off (clocks) |
+| skew per domain and shift group | 0.6 ns | 0.395 ns core, 0.337 ns worst group | run 12, `check_skew.py` |
+| largest scan group share | 40% | 37.2% (group 2) | run 12, `check_scan.py` |
+| scan chains balanced | within 2% | 876 and 875 flops | run 12, `check_scan.py` |
+| scan shift through every chain, final netlist | pass | pass, 0 wrong bits | run 12, `tests/gate/scan_tb.sv` |
+| no control output unknown after reset (Icarus, four states) | pass | pass | run 12, `tests/gate/reset_tb.v` |
+| hold buffers, share of cell area | 8% | 0.71% | run 12, `check_holdshare.py` |
+| static IR drop, func workload window (typical corner) | 1.6% at the peak | 0.47% (VDD), 0.43% (VSS) at 70.4 mW | run 12 sign-off (ir) |
+| static IR drop, shift mode, alternating pattern in every chain | 1.6% at the peak | 1.07% (VSS), 0.87% (VDD) at 105 mW | run 12, `check_ir_shift.py` |
+| routing rules, antennas, grid, placement, macros | clean | pass (0 rule markers, 0 antenna nets, 0 opens) | run 12 sign-off |
+| LVS | clean | pass, 12 of 12 items | run 12 sign-off |
+| DRC (kit deck) | clean | not finished: 8 of 9 deck runs done with 0 errors, extra0 still running | run 12 sign-off |
 
-Figures come from commit 982e66e's RTL (runs 09 and 10) unless the row names another. Placement
-figures are at the slow corner with ideal clocks, scan flops, clock gates, 5% derate and
-0.25 ns uncertainty.
+Figures come from commit 2e8b7d5 and the layout of run 12 (`runs/12_eco_signoff.rst`).
+The frozen RTL is that of commit 982e66e. Timing is the sign-off command's, with its own
+extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
+
+Known weaknesses:
+
+- Four mutants survive the bench (three of the general draw, one of the control draw).
+  Each was traced to a change that no port or macro pin shows under the specification;
+  the reasons are in `runs/13_mutants.rst`.
+- The bench draws its random traffic from one generator shared by processes that run on
+  the same clock edge, so a netlist can receive different traffic from the RTL. Every run
+  passes on both netlists from four starts, but the traffic of a netlist run is not that
+  of the RTL run.
+- The flow's own extraction reads about 0.5 ns more setup slack than the sign-off
+  command's, whose slow corner scales capacitance by 1.12. The timing ECO therefore reads
+  the sign-off command's parasitics, which costs an extraction run for each round.
+- Rounds 1 and 2 of run 12's ECO ran an earlier `flow/eco.tcl`, without the buffering of
+  nets left over their limits and with 0.05 ns of setup margin; round 3 ran the current
+  one. A rebuild runs all three rounds with the current script.
+- `make signoff` was run from a clean checkout of an earlier commit, with one ECO round
+  (`runs/12_eco_signoff.rst`). It reached the GDS in 2 h 19 min, and its sign-off run was
+  stopped after 59 minutes with drc still running. The current three-round flow has not
+  been rebuilt from a clean checkout.
 
 ## Using the repository
 
@@ -74,7 +98,7 @@ kit must be installed under `$PDK_ROOT`, and ORFS's platform files under `$FLOW_
 | `make place` | synthesis, floorplan, power grid, scan replacement, placement and placed timing of both modes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | the sign-off command's constraint checks on the placed database |
-| `make gds views` | scan stitching, clock trees, routing, GDS, LEF and Liberty views |
+| `make gds views` | scan stitching, clock trees, routing, the three timing ECO rounds, GDS, LEF and Liberty views |
 | `make signoff` | everything above, the whole sign-off run and the project's own checks (hours, outside CI) |
 
 Build results go to `build/`, which is never committed.
