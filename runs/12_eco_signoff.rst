@@ -117,8 +117,8 @@ corners, parasitics, clocks, sdc,           pass
 exceptions, constrained
 goals                                       pass     run with bench and placement
 lvs                                         pass     12 of 12 items
-drc                                         running  eight of nine deck runs done, 0 errors; the
-                                                     extra0 deck had not finished when this landed
+drc                                         pass     862 KLayout rules, 0 markers, in 86 minutes;
+                                                     the GDS holds every shape of the database
 ==========================================  =======  ==============================================
 
 The project's own checks on the final layout (``make`` of each check target) all passed:

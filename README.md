@@ -21,12 +21,12 @@ edge, and the flops coloured by scan group (blue 0, red 1, green 2).
 The RTL is frozen, and the die is fixed at 2,176 x 1,360 um. Run 12 took the frozen RTL to
 a routed GDS with three rounds of a timing ECO on the sign-off command's own parasitics.
 Every check of the sign-off command passes on that layout in both modes and at every
-corner, except DRC, whose extra0 deck had not finished when this landed (the other eight
-deck runs found no error), and so do the project's own checks. The checks were run in six
-parts side by side with `--only` (timing; layout; drc; lvs; logic and gatesim; the project
-checks), so the design is **not signed off**: no single whole run has given SIGNOFF PASS
-yet, and `make signoff` has not been run end to end on the current flow from a clean
-checkout. `signoff/pending` lists every open item of the sign-off command.
+corner, DRC and LVS included, and so do the project's own checks. The checks were run in
+six parts side by side with `--only` (timing; layout; drc; lvs; logic and gatesim; the
+project checks), so the design is **not signed off**: no single whole run has given
+SIGNOFF PASS yet, and `make signoff` has not been run end to end on the current flow from
+a clean checkout. `signoff/pending` holds no row, since no check of the sign-off command
+fails on this layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ checkout. `signoff/pending` lists every open item of the sign-off command.
 | static IR drop, shift mode, alternating pattern in every chain | 1.6% at the peak | 1.07% (VSS), 0.87% (VDD) at 105 mW | run 12, `check_ir_shift.py` |
 | routing rules, antennas, grid, placement, macros | clean | pass (0 rule markers, 0 antenna nets, 0 opens) | run 12 sign-off |
 | LVS | clean | pass, 12 of 12 items | run 12 sign-off |
-| DRC (kit deck) | clean | not finished: 8 of 9 deck runs done with 0 errors, extra0 still running | run 12 sign-off |
+| DRC (kit deck) | clean | pass, 862 rules, 0 markers; GDS equal to the database | run 12 sign-off |
 
 Figures come from commit 2e8b7d5 and the layout of run 12 (`runs/12_eco_signoff.rst`).
 The frozen RTL is that of commit 982e66e. Timing is the sign-off command's, with its own
