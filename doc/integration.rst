@@ -9,10 +9,10 @@ behaviour are specified in the Barometer-OST interface.
 Outline and edges
 -----------------
 
-The block is a 1.6:1 rectangle whose long edges face north to the cores and south to the
-bus fabric. Its size is fixed at RTL freeze from the measured areas, at 52% utilization.
-The current estimate is derived in the Barometer-OST specification, Sizes and margins, and
-the LEF of the frozen design is the reference.
+The block is a 1.6:1 rectangle, 2,176 um wide and 1,360 um high, whose long edges face
+north to the cores and south to the bus fabric. The size was fixed at RTL freeze from the
+measured areas, at 52% utilization, as the Barometer-OST specification, Sizes and margins,
+derives it; the LEF of the frozen design is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,10 @@ netlist  ``final.v``                         Verilog netlist with scan
 SPEF     ``final.spef``                      extracted parasitics
 SDC      ``final.sdc``                       constraints as the layout was timed
 =======  ==================================  ================================================
+
+The GDS holds the kit's filler cells in every free row site, but no metal or active
+density fill: the block's DRC run did not check density, and the chip's fill must meet
+the density rules over the block as over the rest of the die.
 
 The constraints of the functional and the shift mode are kept in ``constraints/``, one
 file a mode and one for the ports. Figures that rest on a typical-only or abstract model

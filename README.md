@@ -20,13 +20,13 @@ edge, and the flops coloured by scan group (blue 0, red 1, green 2).
 
 The RTL is frozen, and the die is fixed at 2,176 x 1,360 um. Run 12 took the frozen RTL to
 a routed GDS with three rounds of a timing ECO on the sign-off command's own parasitics.
-Every check of the sign-off command passes on that layout in both modes and at every
-corner, DRC and LVS included, and so do the project's own checks. The checks were run in
-six parts side by side with `--only` (timing; layout; drc; lvs; logic and gatesim; the
-project checks), so the design is **not signed off**: no single whole run has given
-SIGNOFF PASS yet, and `make signoff` has not been run end to end on the current flow from
-a clean checkout. `signoff/pending` holds no row, since no check of the sign-off command
-fails on this layout.
+One whole run of the sign-off command on that layout (run 14, `runs/14_whole_signoff.rst`)
+gave **SIGNOFF PASS**: 30 checks passed in both modes and at every corner, DRC and LVS
+included, and the record check found every main figure within 2% of `runs/signoff.csv`.
+The project's own checks pass on the same layout. `signoff/pending` holds no row.
+
+Open: `make signoff` has not yet been run end to end on the current three-round flow from
+a clean checkout (see Known weaknesses).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,7 +60,8 @@ fails on this layout.
 | LVS | clean | pass, 12 of 12 items | run 12 sign-off |
 | DRC (kit deck) | clean | pass, 862 rules, 0 markers; GDS equal to the database | run 12 sign-off |
 
-Figures come from commit 2e8b7d5 and the layout of run 12 (`runs/12_eco_signoff.rst`).
+Figures come from commit 2e8b7d5 and the layout of run 12 (`runs/12_eco_signoff.rst`); the
+whole sign-off run of commit 96c51c7 on that layout (run 14) repeated them.
 The frozen RTL is that of commit 982e66e. Timing is the sign-off command's, with its own
 extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
 
