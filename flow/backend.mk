@@ -54,28 +54,32 @@ endef
 
 # Repair the routed layout against those parasitics, in three rounds
 # Each round starts from the previous one's routes, whose rerouted nets
-# came out a little longer than their estimates.
+# came out a little longer than their estimates. Rounds 1 and 2 repair setup
+# to 0.05 ns and leave the nets over a limit to round 3, which buffers them
+# and repairs setup to 0.2 ns. With buffering and 0.2 ns in round 1 as well,
+# round 2 stopped in repair_timing (RSZ-0074, a global route that the
+# resizer could not walk on a net that round 1 had rerouted).
 define eco_round
-	$(STAGE_LOG) $(BACKEND) SPEF_DIR=$(BUILD_DIR)/eco$(2)_parasitics/parasitics INPUT_DB=$(BUILD_DIR)/$(1).odb OUTPUT_DB=$(BUILD_DIR)/5_eco$(2).odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_eco_$(2).log
+	$(STAGE_LOG) $(BACKEND) ECO_MEND=$(3) ECO_SETUP_MARGIN=$(4) SPEF_DIR=$(BUILD_DIR)/eco$(2)_parasitics/parasitics INPUT_DB=$(BUILD_DIR)/$(1).odb OUTPUT_DB=$(BUILD_DIR)/5_eco$(2).odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_eco_$(2).log
 endef
 
 $(BUILD_DIR)/eco1_parasitics/done: $(BUILD_DIR)/5_route.odb $(SDC_FILES)
 	$(call extract_for_eco,5_route,1)
 
 $(BUILD_DIR)/5_eco1.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/eco1_parasitics/done flow/eco.tcl
-	$(call eco_round,5_route,1)
+	$(call eco_round,5_route,1,0,0.05)
 
 $(BUILD_DIR)/eco2_parasitics/done: $(BUILD_DIR)/5_eco1.odb $(SDC_FILES)
 	$(call extract_for_eco,5_eco1,2)
 
 $(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco1.odb $(BUILD_DIR)/eco2_parasitics/done flow/eco.tcl
-	$(call eco_round,5_eco1,2)
+	$(call eco_round,5_eco1,2,0,0.05)
 
 $(BUILD_DIR)/eco3_parasitics/done: $(BUILD_DIR)/5_eco2.odb $(SDC_FILES)
 	$(call extract_for_eco,5_eco2,3)
 
 $(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco2.odb $(BUILD_DIR)/eco3_parasitics/done flow/eco.tcl
-	$(call eco_round,5_eco2,3)
+	$(call eco_round,5_eco2,3,1,0.2)
 
 # Write the final database, netlist, parasitics and abstract
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_eco3.odb flow/finish.tcl $(SDC_FILES)

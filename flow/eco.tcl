@@ -1,5 +1,9 @@
 # Timing ECO on the routed database
 #
+# ECO_MEND (0 or 1) buffers the nets that repair leaves over a limit, and
+# ECO_SETUP_MARGIN is the setup margin in ns; flow/backend.mk sets both for
+# each round.
+#
 # Repairs setup, hold, slew and capacitance against the parasitics that the
 # sign-off command extracted from the routed layout, one corner each, then
 # reroutes only the nets whose pins changed. Cells that were placed before
@@ -146,11 +150,13 @@ lassign [snapshot $block] cells_before nets_before
 # and estimates the new and changed ones from their placement.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-mend_electrical
+if {$::env(ECO_MEND)} {
+  mend_electrical
+}
 
 # Repair setup with room for the reroute
 # Rerouted nets came out up to 0.15 ns slower than their estimates here.
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Repair hold in fine steps
 # The port paths into macro pins have a narrow window between hold at the
