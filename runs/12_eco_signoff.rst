@@ -58,7 +58,8 @@ near the driver for a capacitance miss and halfway to the loads for a slew miss,
 repairs setup to 0.2 ns of margin, since rerouted nets came out up to 0.15 ns slower than
 their estimates. Rounds 1 and 2 ran the version of ``flow/eco.tcl`` without these two
 changes (commit 6cf47da); a rebuild from a clean checkout runs all three rounds with the
-current one, and that rebuild has not been run.
+current one, and that rebuild has not been run. (That rebuild later stopped in round 2,
+and the flow went back to this recipe: ``runs/15_clean_rebuild.rst``.)
 
 Sign-off
 --------

@@ -39,5 +39,6 @@ Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place
 04_outline_and_repair.rst, 05_scan_enable_tree.rst, 06_place.rst, 07_port_buffers.rst,
 08_early_constraints.rst (signoff --early on the placed database), 09_grant_register.rst, 10_route_signoff.rst,
 11_write_data_select.rst, 12_eco_signoff.rst, 13_mutants.rst, 14_whole_signoff.rst (one whole
-sign-off run on run 12's layout: SIGNOFF PASS),
+sign-off run on run 12's layout: SIGNOFF PASS), 15_clean_rebuild.rst (rebuilds from a clean
+checkout: the first stopped in ECO round 2),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).

@@ -1,0 +1,51 @@
+Rebuilds from a clean checkout
+==============================
+
+Two rebuilds of the frozen design from a clean clone, with an empty ``HOME`` and
+``JOBS=8``, on this machine, while run 14's whole sign-off run used six more cores.
+
+First rebuild: commit 96c51c7, ``make signoff`` (failed)
+--------------------------------------------------------
+
+Every stage up to detailed routing gave the figures of run 12: the sign-off command's
+extraction of the routed layout read -0.83 ns of setup slack and -84.82 ns of TNS, as in
+run 12. Detailed routing took 78 minutes.
+
+ECO round 1, with the script that buffers nets over a limit and repairs setup to
+0.2 ns in every round, buffered 14 nets, changed 179 cells and rerouted 360 nets. Round 2
+read the sign-off command's extraction of that layout at -0.11 ns (41 endpoints, TNS
+-0.11 ns), where run 12's round 2 had read -0.33 ns, and then stopped in
+``repair_timing``::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place25511/X'
+   and net 'net25511' at grid (1666800, 1040400): found route to 1 pins, expected 6
+   Error: eco.tcl, 153 RSZ-0074
+   make: *** [flow/backend.mk:72: build/barometer/5_eco2.odb] Error 1
+
+``make signoff`` exited with status 2 after 8,352 s (2 h 19 min); nothing after round 1
+was built. The net is driven by a placement buffer (``sg13g2_buf_8``) with six loads,
+one of them a buffer that round 1 inserted; the sign-off command's SPEF of round 1's
+layout connects all seven pins.
+
+Trials on round 1's database, stopped after the setup repair, all on the same input:
+
+=====================================================  ====================================
+change before ``repair_timing -setup``                 outcome
+=====================================================  ====================================
+``est::set_parasitics_src placement`` after the SPEF    RSZ-0074 on the same net
+``repair_timing -skip_buffering``                       RSZ-0074 on the same net
+``-sequence "unbuffer,sizeup,swap"``                    RSZ-0074 on the same net
+a full ``global_route`` ahead of the incremental one    RSZ-0074 on the same net
+no ``global_route -start_incremental``                  Signal 11 in ``repair_timing``
+the same, with the placement source                     Signal 11 in ``repair_timing``
+=====================================================  ====================================
+
+The cause inside the tool was not found. Run 12's rounds 1 and 2 had run without the
+buffering step and with 0.05 ns of setup margin, and its round 2 did not stop. The flow
+now runs rounds 1 and 2 with those settings and round 3 with buffering and 0.2 ns
+(``ECO_MEND`` and ``ECO_SETUP_MARGIN`` in ``flow/backend.mk``), which is the recipe that
+made run 12's signed-off layout.
+
+Second rebuild: commit 1e22295, ``make gds views`` from the routed database
+---------------------------------------------------------------------------
+

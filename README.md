@@ -25,8 +25,10 @@ gave **SIGNOFF PASS**: 30 checks passed in both modes and at every corner, DRC a
 included, and the record check found every main figure within 2% of `runs/signoff.csv`.
 The project's own checks pass on the same layout. `signoff/pending` holds no row.
 
-Open: `make signoff` has not yet been run end to end on the current three-round flow from
-a clean checkout (see Known weaknesses).
+Open: `make signoff` has not yet passed end to end from a clean checkout. The first
+rebuild of the three-round flow stopped in ECO round 2 (RSZ-0074 in `repair_timing`,
+`runs/15_clean_rebuild.rst`); rounds 1 and 2 now run with the settings that made run 12's
+layout, and the second rebuild is described in the same record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -77,13 +79,10 @@ Known weaknesses:
 - The flow's own extraction reads about 0.5 ns more setup slack than the sign-off
   command's, whose slow corner scales capacitance by 1.12. The timing ECO therefore reads
   the sign-off command's parasitics, which costs an extraction run for each round.
-- Rounds 1 and 2 of run 12's ECO ran an earlier `flow/eco.tcl`, without the buffering of
-  nets left over their limits and with 0.05 ns of setup margin; round 3 ran the current
-  one. A rebuild runs all three rounds with the current script.
-- `make signoff` was run from a clean checkout of an earlier commit, with one ECO round
-  (`runs/12_eco_signoff.rst`). It reached the GDS in 2 h 19 min, and its sign-off run was
-  stopped after 59 minutes with drc still running. The current three-round flow has not
-  been rebuilt from a clean checkout.
+- The timing ECO's rounds 1 and 2 repair setup to 0.05 ns and leave the nets over a
+  limit to round 3, because with buffering and 0.2 ns in round 1 the resizer stopped in
+  round 2 on a global route that it could not walk (RSZ-0074). The cause inside the
+  tool was not found; the trials are in `runs/15_clean_rebuild.rst`.
 
 ## Using the repository
 
