@@ -49,3 +49,28 @@ made run 12's signed-off layout.
 Second rebuild: commit 1e22295, ``make gds views`` from the routed database
 ---------------------------------------------------------------------------
 
+The same clone, pulled to commit 1e22295, continued from its routed database with
+``make gds views`` (extraction of the routed layout kept from the first rebuild). Each
+round read the sign-off command's extraction of its input and repaired it:
+
+=====  =================================  =============================  ===================
+round  slack read in (slow, TNS)          changes                        after the repair
+=====  =================================  =============================  ===================
+1      -0.83 ns, -84.82 ns                119 cells, 250 nets rerouted   +0.03 ns (estimate)
+2      -0.33 ns, -1.91 ns                 13 cells, 42 nets rerouted     +0.04 ns (estimate)
+3      -0.23 ns, -0.30 ns                 4 nets buffered, 39 cells,     +0.11 ns (estimate)
+                                          128 nets rerouted
+=====  =================================  =============================  ===================
+
+These are run 12's figures. The results were compared byte for byte with run 12's build:
+``5_eco1.odb``, ``5_eco2.odb``, ``5_eco3.odb``, ``final.odb``, ``final.def``, ``final.v``,
+``final.sdc``, ``barometer.lef`` and the three Liberty views are identical; ``final.spef``
+differs only in its ``*DATE`` line, and ``final.gds`` has the same 7,706,650 records,
+equal apart from the dates in its library and structure headers. The rebuilt layout is
+therefore the layout that run 14 signed off.
+
+Time: 4,653 s (1 h 18 min) from the routed database to the GDS and views. The first
+rebuild had taken 1 h 40 min from synthesis to the routed database and 3 minutes for its
+extraction, so a rebuild from a clean checkout to the GDS takes about 3 h 0 min on 8
+threads here (the first part ran beside run 14's sign-off run).
+
