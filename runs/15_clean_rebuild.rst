@@ -74,3 +74,18 @@ rebuild had taken 1 h 40 min from synthesis to the routed database and 3 minutes
 extraction, so a rebuild from a clean checkout to the GDS takes about 3 h 0 min on 8
 threads here (the first part ran beside run 14's sign-off run).
 
+Own checks on the rebuilt layout (``make own-checks`` in the clone, 586 s), all passed::
+
+   check_utilization: utilization 51.92% (limit 52.0%)
+   check_skew: func  slow core  6618 registers  latency 2.400 to 2.796 ns  skew 0.395 ns ok
+   check_skew: shift slow group 2  2604 registers  latency 2.800 to 3.137 ns  skew 0.337 ns ok
+   check_holdshare: hold buffers 411, 6528 um2, 0.71% (limit 8%)
+   check_scan: chain lengths 875 to 876 (spread 1, limit 1)
+   check_ir_shift: VSS: worst drop 12.80 mV (1.067% of 1.2 V, 1.334% at 1.25 times)
+   reset_tb: PASS, no control output unknown after reset
+   scan_tb: PASS, every chain shifts its pattern to scan_out
+
+``make signoff`` was then started in the clone, with nothing left to rebuild, so that it
+ran the whole sign-off run and the own checks. Its sign-off run had passed every check
+that had finished when this record was written, and drc had not finished; its result is
+not recorded here.
