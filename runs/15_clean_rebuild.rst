@@ -86,6 +86,9 @@ Own checks on the rebuilt layout (``make own-checks`` in the clone, 586 s), all 
    scan_tb: PASS, every chain shifts its pattern to scan_out
 
 ``make signoff`` was then started in the clone, with nothing left to rebuild, so that it
-ran the whole sign-off run and the own checks. Its sign-off run had passed every check
-that had finished when this record was written, and drc had not finished; its result is
-not recorded here.
+ran the whole sign-off run (``-j 8``) and the own checks. After 1,532 s every check but
+drc had run and passed (lock, design, size, structure, bench, placement, crossings,
+antenna, equiv, coverage, parasitics, electrical, slack, corners, grid, routing, power,
+macros, constrained, exceptions, clocks, sdc, gatesim, ir, rtl, lvs, mutants); drc was
+still running after 71 minutes, when the run was ended with the session, so this
+``make signoff`` has no verdict. Run 14's drc passed on the same GDS records.

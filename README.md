@@ -33,8 +33,8 @@ threads, and the project's own checks pass on the rebuilt layout.
 Open: `make signoff` has not yet run end to end as one run from a clean checkout of the
 current commit. The first rebuild stopped in ECO round 2 (RSZ-0074 in `repair_timing`);
 rounds 1 and 2 now run with the settings that made run 12's layout, and the same clone
-continued from its routed database to the GDS. The sign-off step of that clone's
-`make signoff` had not finished when this README was written (see run 15).
+continued from its routed database to the GDS. That clone's `make signoff` then passed
+every sign-off check but drc, which was still running when the run was ended (run 15).
 
 | target | limit | measured | run |
 |---|---|---|---|
