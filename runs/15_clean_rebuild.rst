@@ -92,3 +92,6 @@ antenna, equiv, coverage, parasitics, electrical, slack, corners, grid, routing,
 macros, constrained, exceptions, clocks, sdc, gatesim, ir, rtl, lvs, mutants); drc was
 still running after 71 minutes, when the run was ended with the session, so this
 ``make signoff`` has no verdict. Run 14's drc passed on the same GDS records.
+
+Run 16 (``16_clean_make_signoff.rst``) then ran ``make signoff`` end to end from a clean
+checkout, with a verdict.

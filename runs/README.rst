@@ -21,6 +21,7 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
 12   RTL     2176 x 1360  groute  -0.169    n/a       -0.087  0         not run  not read
 12   RTL     2176 x 1360  routed  -0.83     -84.82    -0.02   0         0 (d)    (f)
 12   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (g)      922,572
+16   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (h)      922,572
 ===  ======  ===========  ======  ========  ========  ======  ========  =======  ===========
 
 (a) measured after the repair_timing trial on that database.
@@ -34,11 +35,14 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
 (f) run 12's routed row is the sign-off command's extraction read in the first ECO session.
 (g) see runs/12_eco_signoff.rst. Run 12's ECO row is the sign-off command's timing of the
     final layout over both modes and all corners.
+(h) run 16 rebuilt run 12's layout from a clean checkout with ``make signoff``, byte for
+    byte, and its sign-off run gave run 12's figures and SIGNOFF PASS.
 
 Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place.rst,
 04_outline_and_repair.rst, 05_scan_enable_tree.rst, 06_place.rst, 07_port_buffers.rst,
 08_early_constraints.rst (signoff --early on the placed database), 09_grant_register.rst, 10_route_signoff.rst,
 11_write_data_select.rst, 12_eco_signoff.rst, 13_mutants.rst, 14_whole_signoff.rst (one whole
 sign-off run on run 12's layout: SIGNOFF PASS), 15_clean_rebuild.rst (rebuilds from a clean
-checkout: the first stopped in ECO round 2),
+checkout: the first stopped in ECO round 2), 16_clean_make_signoff.rst (one ``make signoff`` from a
+clean checkout: SIGNOFF PASS, own checks pass, 4 h 43 min),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).

@@ -25,16 +25,17 @@ gave **SIGNOFF PASS**: 30 checks passed in both modes and at every corner, DRC a
 included, and the record check found every main figure within 2% of `runs/signoff.csv`.
 The project's own checks pass on the same layout. `signoff/pending` holds no row.
 
-A rebuild from a clean checkout (run 15, `runs/15_clean_rebuild.rst`) gives that layout
-again byte for byte: the databases, DEF, netlist, LEF and Liberty views are identical,
-and the GDS and SPEF differ only in their dates. It takes about 3 hours to the GDS on 8
-threads, and the project's own checks pass on the rebuilt layout.
+`make signoff` from a clean checkout of commit e9a569a, with an empty `HOME` and 8
+threads (run 16, `runs/16_clean_make_signoff.rst`), rebuilt that layout byte for byte
+(databases, DEF, netlist, LEF and Liberty views identical; the GDS and SPEF differ only in
+their dates), gave **SIGNOFF PASS** again (29 checks passed; the lock check does not apply
+in a clone without the specification's limits beside it, and run 14 passed it), and
+passed every one of the project's own checks. It exited with status 0 after 4 h 43 min:
+3 h 16 min to the GDS and views, 80 min of sign-off (drc the longest), 8 min of own checks.
+Run 15 (`runs/15_clean_rebuild.rst`) records the earlier rebuild that stopped in ECO
+round 2 and the flow fix that followed it.
 
-Open: `make signoff` has not yet run end to end as one run from a clean checkout of the
-current commit. The first rebuild stopped in ECO round 2 (RSZ-0074 in `repair_timing`);
-rounds 1 and 2 now run with the settings that made run 12's layout, and the same clone
-continued from its routed database to the GDS. That clone's `make signoff` then passed
-every sign-off check but drc, which was still running when the run was ended (run 15).
+Open: nothing of the sign-off; the known weaknesses below stay.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -69,7 +70,8 @@ every sign-off check but drc, which was still running when the run was ended (ru
 | DRC (kit deck) | clean | pass, 862 rules, 0 markers; GDS equal to the database | run 12 sign-off |
 
 Figures come from commit 2e8b7d5 and the layout of run 12 (`runs/12_eco_signoff.rst`); the
-whole sign-off run of commit 96c51c7 on that layout (run 14) repeated them.
+whole sign-off run of commit 96c51c7 on that layout (run 14) and the clean-checkout
+`make signoff` of commit e9a569a (run 16) repeated them.
 The frozen RTL is that of commit 982e66e. Timing is the sign-off command's, with its own
 extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
 
@@ -87,8 +89,9 @@ Known weaknesses:
   the sign-off command's parasitics, which costs an extraction run for each round.
 - The timing ECO's rounds 1 and 2 repair setup to 0.05 ns and leave the nets over a
   limit to round 3, because with buffering and 0.2 ns in round 1 the resizer stopped in
-  round 2 on a global route that it could not walk (RSZ-0074). The cause inside the
-  tool was not found; the trials are in `runs/15_clean_rebuild.rst`.
+  round 2 on a global route that it could not walk (RSZ-0074). The stop repeats on the
+  same net in a separate build; the cause inside the tool was not found. The trials are
+  in `runs/15_clean_rebuild.rst` and `runs/16_clean_make_signoff.rst`.
 
 ## Using the repository
 
