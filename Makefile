@@ -4,6 +4,23 @@ SHELL := /bin/bash
 CONFIG := signoff/barometer.toml
 JOBS ?= 8
 
+# Stamp each source by its content
+# Stages depend on these stamps rather than on the sources, so that a new
+# checkout over a kept build folder redoes only what changed. The stamps are
+# renewed as the makefiles are read, which keeps make -n true. A first stamp
+# is dated at the epoch, which trusts a build that was already there, and a
+# missing source is passed on as it is, so that make stops on it.
+STAMPS := build/stamps
+
+define stamp_command
+stamp=$(STAMPS)/$(1).sha256; sum=$$(sha256sum < $(1) 2>/dev/null) || { echo $(1); exit 0; }; \
+mkdir -p $$(dirname $$stamp); \
+if [ ! -f $$stamp ]; then echo "$$sum" > $$stamp; touch -d @0 $$stamp; \
+elif [ "$$(cat $$stamp)" != "$$sum" ]; then echo "$$sum" > $$stamp; fi; echo $$stamp
+endef
+
+source = $(foreach file,$(1),$(shell $(call stamp_command,$(file))))
+
 .PHONY: all test test-model bench early signoff own-checks clean
 
 all: place
@@ -35,7 +52,7 @@ signoff: gds views
 
 own-checks:
 	status=0; \
-	for check in check-utilization check-skew check-holdshare check-scan check-ir-shift sim-reset sim-scan; do \
+	for check in check-utilization check-skew check-holdshare check-scan check-ir-shift sim-reset sim-scan check-views; do \
 	  $(MAKE) $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

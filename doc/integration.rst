@@ -47,9 +47,20 @@ derives it; the LEF of the frozen design is the reference.
      - 20
      - with the clock divider
 
-The LEF gives the layer and place of every pin. Keep the cores' ends of the ``core_*``
-nets close to the north edge, because the budgets of those ports leave most of each cycle
-to the cores.
+The LEF (``views/barometer.lef``) is the reference for the outline and for the layer and
+place of every pin. Signal pins are on Metal2 and Metal4 on the north and south edges and
+on Metal3 on the east edge. Keep the cores' ends of the ``core_*`` nets close to the north edge, because the
+budgets of those ports leave most of each cycle to the cores.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block uses Metal1 to Metal5 for its cells, macros, signal routing and grid, and
+TopMetal1 for its supply stripes. The LEF blocks Metal1 to Metal5 over the whole outline
+apart from the signal pins, and blocks TopMetal1 apart from the supply pins. You may route
+over the block on TopMetal2 only, and the chip's supply straps there must land on the
+TopMetal1 supply pins through the taps given under Power. The GDS holds no metal or active density fill, so the chip's fill must cover the block
+as it covers the rest of the die.
 
 Clocks
 ------
@@ -84,7 +95,10 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each may be asserted
 at any time and is released inside the block through two flops of its own clock. You
-need not synchronize it. The two resets are independent. A core reset alone lets bus
+need not synchronize it. The two resets are independent and may be released in either
+order. After ``rst_n`` is released, the ring sends its last settings to the core domain
+again, and S1 bit 5 rises once the core domain has taken them. The first frame after a
+release of ``ring_rst_n`` must begin with a rise of ``ring_sel``. A core reset alone lets bus
 transfers already started complete, and a ring reset alone leaves the caches and the
 online test running. After a core reset the caches hold ``ready`` low until they have
 invalidated their tags, and the cores must wait for ``ready`` before their first fetch.
@@ -96,31 +110,75 @@ reset the core domain, because the reset clears the results.
 Scan
 ----
 
-The tester drives ``scan_clk`` at 60 MHz, and the block divides it into three shift clocks
-of 20 MHz staggered by one ``scan_clk`` period, so that only about a third of the flops
-switch on any edge. The rules are:
+Shift mode is ``scan_mode`` and ``scan_en`` both high. The tester drives ``scan_clk`` at
+60 MHz, and the block divides it into three shift clocks of 20 MHz staggered by one
+``scan_clk`` period, so that only about a third of the flops switch on any edge. The
+rules are:
 
-* Hold ``scan_mode`` high from the first shift to the last capture.
-* Change ``scan_en`` only while ``clk`` and ``ring_clk`` are low.
-* After ``scan_en`` rises, wait for the first rise of ``shift_clk0``, which ``scan_phase``
-  shows, and apply and strobe the chains on the edges given in the Barometer-OST
-  interface, Scan.
+* Raise ``scan_mode`` before ``scan_en``, and hold it high from the first shift to the
+  last capture.
+* Change ``scan_en`` only while ``clk`` and ``ring_clk`` are low, at both its rise and its
+  fall.
+* After ``scan_en`` rises, ``shift_clk0`` first rises on the third rising edge of
+  ``scan_clk``, ``shift_clk1`` on the fourth and ``shift_clk2`` on the fifth, and each
+  then rises on every third edge. ``scan_phase`` goes high after the first rise of
+  ``shift_clk0`` and toggles after each later one, which lets the tester find the edge
+  on which to apply ``scan_in`` and strobe ``scan_out``.
+* When ``scan_en`` falls, all shift clocks fall at once and no group sees a rising edge.
 * For a capture, lower ``scan_en`` and pulse ``clk`` and ``ring_clk`` one at a time,
   because the two domains are asynchronous in function and their crossings are not timed.
 * Reset both domains after scan, before functional use.
 
-All eight chains run from group 0 to group 2. Every ``scan_in`` is therefore timed against
-``shift_clk0`` and every ``scan_out`` against ``shift_clk2``.
+There are eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) of 876 or 875 flops,
+7,004 flops in all, and a full load takes 876 shift cycles, or 43.8 us at 20 MHz. Every
+chain runs from group 0 to group 2 through two lockup latches, so every ``scan_in`` is
+timed against ``shift_clk0`` and every ``scan_out`` against ``shift_clk2``. The Liberty
+views of shift mode give those arcs.
+
+Ring sequences
+--------------
+
+The ring is one frame of 138 bits through the four stations S0 to S3, whose fields and the
+frame's edges are given in the Barometer-OST interface, Ring registers. Every frame writes
+S0 to S2 and reads all four, so a frame that only reads must carry the settings that are
+to stay. Space frames by at least 16 ``ring_clk`` periods.
+
+To run the online test:
+
+1. Release both resets and wait for S1 bit 5 (results valid) with bit 6 (default table
+   fill busy) low.
+2. Send one frame with the cache windows and enables in S0 and S1 bit 0 (test enable) set.
+   The walk of the default slice table starts once the core domain has the setting.
+3. Watch ``core_fault``. Read S3 with any later frame: bit 8 says that a slice has failed,
+   bits 7:0 give the first failing table entry and bits 16:9 the number of passes.
+4. Clear a fault with S1 bit 1 in one frame, after the first failing slice has been read.
+
+To run the production test, which destroys the contents of every memory:
+
+1. Keep the cores idle. Send one frame with S1 bit 2 (production start) set and the other
+   settings as they are.
+2. Send frames that only read, about every 10 us, until S1 bit 2 (busy) is low and bit 3
+   (done) is high. The test takes 30,720 ``clk`` cycles (256 us at 120 MHz) with two
+   engines.
+3. Read S1 bit 4 (failed). On a failure, S3 gives the failing memory in bits 52:49, the
+   address in bits 61:53 and the lowest failing bit in bits 66:62. Memory numbers are
+   those of the Barometer-OST specification, Memories (8 and 9 are the register files,
+   10 to 12 the scheduler macros).
+
+After the production test the block writes the default slice table, invalidates both
+caches and restarts the walk if the test is enabled. The sequence that the production test
+run of the final netlist uses is kept in ``tests/cases/production_march.txt``.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, and the array supply of each SRAM
 macro is joined to ``VDD`` inside the block. The grid has Metal1 rails, Metal5 stripes and
-TopMetal1 stripes, and the TopMetal1 stripes are the supply pins. TopMetal2 belongs to the
-chip, and the chip connects each rail through six taps from its TopMetal2 straps down onto
-the block's TopMetal1, three along each long edge, at one sixth, one half and five sixths
-of the width.
+TopMetal1 stripes, and the 85 TopMetal1 stripes (6 um wide, 25.2 um apart, alternating
+between the nets) are the supply pins. TopMetal2 belongs to the chip, and the chip feeds
+each rail through six taps from its TopMetal2 straps down onto the block's TopMetal1,
+three along each long edge, at the stripe nearest one sixth, one half and five sixths of
+the width.
 
 The block keeps its own static IR drop within 2% of the supply at 1.25 times each mode's
 peak current, measured from those taps. The chip's drop down to the taps comes on top of
@@ -128,22 +186,207 @@ that, and the chip's share of the budget must allow for it. The functional peak 
 sustained workload with every engine in mid-slice and a refill running, and the shift peak
 is an alternating pattern in every chain.
 
+The table gives each tap (the centre of its 6 x 6 um landing on TopMetal1, in um from the
+block's origin) and the current it carries at each mode's peak. The fast corner draws the
+most current in both modes. Functional currents come from the sign-off command's IR
+analysis of the workload window (run 14 at the typical corner, run 20 at the fast corner)
+and shift currents from the project's shift-mode analysis (run 20), both summed for each
+tap by ``scripts/tap_currents.py`` and ``scripts/check_ir_shift.py --currents``.
+
+.. list-table::
+   :header-rows: 2
+   :widths: 16 10 10 13 13 13 13
+
+   * - Tap
+     - x
+     - y
+     - Func (mA)
+     -
+     - Shift (mA)
+     -
+   * -
+     -
+     -
+     - typical
+     - fast
+     - typical
+     - fast
+   * - VDD south west
+     - 357.2
+     - 12.34
+     - 10.41
+     - 11.52
+     - 17.13
+     - 19.20
+   * - VDD north west
+     - 357.2
+     - 1344.68
+     - 10.18
+     - 11.31
+     - 13.37
+     - 15.06
+   * - VDD south middle
+     - 1113.2
+     - 12.34
+     - 10.56
+     - 11.66
+     - 15.17
+     - 16.72
+   * - VDD north middle
+     - 1113.2
+     - 1345.09
+     - 12.30
+     - 13.55
+     - 16.04
+     - 17.63
+   * - VDD south east
+     - 1818.8
+     - 12.34
+     - 7.77
+     - 8.57
+     - 11.72
+     - 13.08
+   * - VDD north east
+     - 1818.8
+     - 1344.68
+     - 7.44
+     - 8.20
+     - 14.43
+     - 16.26
+   * - VSS south west
+     - 382.4
+     - 12.34
+     - 10.10
+     - 11.18
+     - 15.68
+     - 17.61
+   * - VSS north west
+     - 382.4
+     - 1344.68
+     - 10.33
+     - 11.48
+     - 13.26
+     - 14.96
+   * - VSS south middle
+     - 1088.0
+     - 11.93
+     - 10.27
+     - 11.33
+     - 15.07
+     - 16.60
+   * - VSS north middle
+     - 1088.0
+     - 1344.68
+     - 12.38
+     - 13.64
+     - 16.80
+     - 18.44
+   * - VSS south east
+     - 1793.6
+     - 11.93
+     - 7.81
+     - 8.62
+     - 12.02
+     - 13.41
+   * - VSS north east
+     - 1793.6
+     - 1344.68
+     - 7.77
+     - 8.57
+     - 15.01
+     - 16.91
+
+Each rail carries 58.7 mA in all (70.4 mW) in the functional workload at the typical
+corner and 64.8 mA (85.5 mW) at the fast corner, and 87.9 mA (105.4 mW) and 98.0 mA
+(129.3 mW) in shift. The worst drop inside the block is 1.133% of the supply on ``VSS``
+in shift mode at the slow corner (1.42% at 1.25 times the peak), and 0.476% in the
+functional workload. The Barometer-OST specification, Supply current and static drop,
+gives every corner.
+
 Hand-off views
 --------------
 
-``make views`` and ``make gds`` build the views from a clean checkout, and they are
-written to ``build/barometer/``.
+``make views`` writes every hand-off view of the final layout into ``build/barometer/views/``.
+It builds the layout first where it is missing or where a source has changed.
 
-=======  ==================================  ================================================
-View     File                                Contents
-=======  ==================================  ================================================
-GDS      ``final.gds``                       layout, with the kit's cells and SRAM macros merged in
-LEF      ``barometer.lef``                   abstract with pins, obstructions and the TopMetal1 supply pins
-Liberty  ``barometer_{slow,typ,fast}.lib``   timing models at the three corners, one session each
-netlist  ``final.v``                         Verilog netlist with scan
-SPEF     ``final.spef``                      extracted parasitics
-SDC      ``final.sdc``                       constraints as the layout was timed
-=======  ==================================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``barometer.gds``
+     - layout, with the kit's cells and SRAM macros merged in
+   * - LEF
+     - ``barometer.lef``
+     - abstract with the signal pins, the TopMetal1 supply pins and the obstructions
+   * - netlist
+     - ``barometer.v``, ``barometer_pg.v``
+     - Verilog netlist with scan, without and with the supply pins
+   * - SPEF
+     - ``barometer_{slow,typ,fast}.spef``
+     - the sign-off command's extraction, one file a corner
+   * - Liberty
+     - ``barometer_{func,shift}_{slow,typ,fast}.lib``
+     - timing views, one for each mode and corner
+   * - SDC
+     - ``barometer_{func,shift}.sdc``
+     - constraints of each mode as the layout was timed
+
+The abstract and the six timing views are also kept in ``views/`` in the repository. ``make
+views-commit`` copies them there, and the sign-off command's rebuilt check compares the
+copies with the views just built.
+
+The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 everywhere but
+on the supply pins. The supply pins are the 85 TopMetal1 stripes of the grid, 6 um wide, so
+that the chip's TopMetal2 straps can land on them anywhere along their length (see Power).
+TopMetal2 holds no pin and no obstruction. ``scripts/check_lef.py`` checks this, and that the
+six taps of each rail in the sign-off configuration land on pins of their own net.
+
+The three SPEF files come from one extraction. The slow and fast files scale every
+capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, and the resistances are the
+same at every corner, so a reader that ignores the multiplier of ``*C_UNIT`` reads the
+typical corner three times.
+
+Each timing view is written by OpenSTA's ``write_timing_model`` in a session of its own, from
+the final database with that corner's SPEF and the mode's SDC. Note the following when you
+time the block with them:
+
+* The arcs contain no derate, no clock uncertainty and no driving cell at the block's pins.
+  Apply your own derate and uncertainty as for any other cell.
+* Setup and hold arcs are single values. They do not follow the slew at the pin.
+* A clock-to-output arc is a table of the whole load on the block's output driver, and the
+  pin's capacitance attribute holds the block's own share (up to 16 fF, on ``core_d_rdata``).
+  OpenSTA adds it to the net that the pin drives. A timer that leaves it out reads
+  ``core_d_rdata`` up to 75 ps early at the slow corner.
+* Each output has only its latest clock-to-output. The earliest path to the same pin arrives
+  up to 0.111 ns earlier at the slow corner and 0.054 ns at the fast corner, so a hold check
+  on a net that starts at the block must allow that much, or use flat timing.
+* Time the block with propagated clocks. The functional views give each clock pin its
+  insertion delay, and with an ideal clock OpenSTA takes it off every clock-to-output
+  (``core_d_rdata[18]`` reads 0.64 ns instead of 3.30 ns at the slow corner).
+* In the shift views every arc is related to ``scan_clk`` and counts from the rising edge of
+  ``scan_clk`` that raises the group clock of the registers behind the pin. ``scan_in`` and
+  ``scan_phase`` count from the edge that raises ``shift_clk0``, and ``scan_out`` from the
+  edge that raises ``shift_clk2``. The views cannot say which edges those are, so the chip's
+  shift constraints must give these ports the 50 ns shift period, for example with a
+  multicycle path of three ``scan_clk`` periods. A functional input that reaches registers of
+  two groups (``core_d_req``) has two setup and two hold arcs. The shift views carry no
+  insertion delay for ``scan_clk``.
+
+``make check-views`` compares every setup, hold and clock-to-output arc of the core, AHB,
+ring and scan pins in each view with flat timing of ``barometer.v`` at the same corner and
+mode (``scripts/check_views.py``). The flat run reads the same SPEF and SDC and, as the
+views are written, leaves out the derates and driving cells. A view passes when every arc
+lies within 5 ps of flat timing. Both sides read the same parasitics, so the accuracy of the
+extraction does not enter, and the setup and hold arcs agree to within 0.05 ps. What remains
+is the clock-to-output table, which a timer interpolates linearly between the seven load
+points of the kit's driver, where flat timing reduces the RC net of the port. That gave at
+most 0.7 ps at every corner. A slow view written from the typical SPEF misses by up to 0.24
+ns, so the 5 ps limit still tells a view of the wrong corner or parasitics apart by a wide
+margin.
 
 The GDS holds the kit's filler cells in every free row site, but no metal or active
 density fill: the block's DRC run did not check density, and the chip's fill must meet

@@ -4,9 +4,10 @@ Barometer-OST specification
 Barometer-OST is the L1 storage of a lockstep core pair, and it tests that storage while
 the cores run. The flat block ``barometer`` holds the instruction and data caches, both
 integer register files, and March engines that test all of these memories in the cycles
-that the cores leave idle. It is built in IHP SG13G2 for 120 MHz and contains about 31,000
-cells (estimate) and eleven SRAM macros. The cores sit on the north edge, the bus fabric
-on the south edge, and the configuration ring and scan pins on the east edge.
+that the cores leave idle. It is built in IHP SG13G2 for 120 MHz. It contains 40,261
+standard cells after synthesis (buffers aside), 57,801 in the routed layout, and eleven
+SRAM macros (see Cell count). The cores sit on the north edge, the bus fabric on the south
+edge, and the configuration ring and scan pins on the east edge.
 
 The block is hardened as one level. The path from a core address to the four macros of a
 cache is made in the arrival cycle, and any partition boundary would cut it. What you see
@@ -591,8 +592,48 @@ sixth, one half and five sixths of the width. The block's share of the static dr
 of the supply at 1.25 times the peak of each mode. Static drop scales with current, and
 the check is 1.6% at the peak itself. In func mode the peak is the workload with all
 engines mid-slice and a refill running. In shift mode it is an alternating pattern in each
-chain, which a script of the project analyses. The stripe widths rest on no power figure
-yet, and the drop has not been analysed.
+chain, which a script of the project analyses (``scripts/check_ir_shift.py``). The stripe
+widths were chosen before any power figure existed, and the drop measured below leaves
+them a wide margin.
+
+Supply current and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop is signed off at the typical corner (1.20 V, 25 C), which is where the sign-off
+command's power and IR checks run unless told otherwise, and the shift script runs there
+by default too. The table gives both modes at all three corners on the routed layout of
+run 12, each with the corner's Liberty views and the sign-off extraction of that corner.
+The current is that of one rail, and the drop is the worst instance's share of the
+corner's supply at the peak itself.
+
+=====  ======================  ========  ========  ========  ========
+Mode   Corner                  Power     Current   Drop VDD  Drop VSS
+=====  ======================  ========  ========  ========  ========
+func   slow, 1.08 V, 125 C     56.3 mW   52.1 mA   0.463%    0.424%
+func   typical, 1.20 V, 25 C   70.4 mW   58.7 mA   0.475%    0.432%
+func   fast, 1.32 V, -40 C     85.5 mW   64.8 mA   0.476%    0.434%
+shift  slow, 1.08 V, 125 C     91.5 mW   84.7 mA   0.952%    1.133%
+shift  typical, 1.20 V, 25 C   105.4 mW  87.9 mA   0.887%    1.067%
+shift  fast, 1.32 V, -40 C     129.3 mW  98.0 mA   0.892%    1.050%
+=====  ======================  ========  ========  ========  ========
+
+The fast corner draws the most current in both modes, 10% (func) and 11% (shift) more than
+the typical corner. A workload runs the same clock cycles at every corner, and each
+transition takes from the supply a charge that grows with the voltage, on the wires and
+pins and inside the cells. Leakage is below 0.07 mW at every corner, 125 C included, so
+the hot slow corner never draws the most.
+
+The drop, as a share of the supply, hardly depends on the corner, because the current
+rises with the supply at about the same rate as the supply itself. In func mode the three
+corners lie within 0.013 points of each other, and the typical figure stands for all of
+them. In shift mode the slow corner gives the largest share, 1.133% on ``VSS`` (1.42% at
+1.25 times the peak), 0.07 points above the typical figure. Half of the shift power is the
+switching of net capacitance, and the slow extraction has 12% more wire capacitance than
+the typical one (746 pF against 666 pF), so the current falls by only 4% while the supply
+falls by 10%. Every corner stays under the 1.6% check, so the typical corner is kept for
+sign-off, and the slow shift figure is the block's worst case. Note that both analyses
+give each layer one sheet resistance at every corner, so the higher resistance of the
+metal at 125 C is not in the slow figures.
 
 Sizes and margins
 -----------------
@@ -702,8 +743,139 @@ Barometer-OST design review records the change (F10). The stitched netlist of ru
 Cell count
 ~~~~~~~~~~
 
-The flow's synthesis maps for delay on the slow Liberty, and its buffers are removed at
-the floorplan. It gives these counts, before scan replacement, the clock tree and repair:
+The plan estimated about 31,000 cells. The frozen RTL with two engines synthesizes to
+40,261 cells, not counting the 5,943 buffers that the delay-oriented mapping adds and the
+floorplan removes again. The routed layout has 57,801 cells (fill cells aside). The table
+gives each unit's share, from ``scripts/size_by_unit.py`` on the synthesized netlist and on
+the final netlist, with areas from the kit's typical Liberty. Logic cells that synthesis
+names only by number are counted with the register, macro pin or port that they feed.
+
+.. list-table::
+   :header-rows: 2
+   :widths: 34 11 11 9 12 11 12
+
+   * - Unit
+     - Synthesis
+     -
+     -
+     -
+     - Routed
+     -
+   * - 
+     - Cells
+     - Without buffers
+     - Flops
+     - Area (um2)
+     - Cells
+     - Area (um2)
+   * - Register files (two)
+     - 15,636
+     - 14,165
+     - 2,400
+     - 232,906
+     - 14,177
+     - 256,406
+   * - Memory ports (eleven), capture registers and flags
+     - 4,115
+     - 3,470
+     - 383
+     - 52,562
+     - 3,409
+     - 52,954
+   * - Difference registers and captured copies (two engines)
+     - 8,492
+     - 7,163
+     - 1,342
+     - 136,099
+     - 7,115
+     - 144,445
+   * - Engines with their MISRs, other logic
+     - 3,481
+     - 2,893
+     - 558
+     - 52,947
+     - 2,991
+     - 56,781
+   * - Instruction cache (pipeline, tag compare, LRU, refill)
+     - 4,079
+     - 3,402
+     - 476
+     - 55,447
+     - 3,398
+     - 57,091
+   * - Data cache (pipeline, tag compare, LRU, refill, stores)
+     - 4,533
+     - 3,854
+     - 586
+     - 64,029
+     - 3,861
+     - 67,113
+   * - Test scheduler
+     - 2,674
+     - 2,410
+     - 493
+     - 42,387
+     - 2,408
+     - 47,310
+   * - Configuration ring and stations
+     - 2,524
+     - 2,311
+     - 641
+     - 46,267
+     - 2,311
+     - 54,033
+   * - AHB master
+     - 649
+     - 575
+     - 121
+     - 10,543
+     - 572
+     - 11,582
+   * - Clock control
+     - 19
+     - 16
+     - 10
+     - 626
+     - 20
+     - 689
+   * - Tie cells
+     - 2
+     - 2
+     -
+     - 15
+     - 5,530
+     - 40,135
+   * - Clock trees, repair, port and hold buffers, antenna diodes, lockup latches
+     -
+     -
+     -
+     -
+     - 12,009
+     - 133,990
+   * - All standard cells
+     - 46,204
+     - 40,261
+     - 7,010
+     - 693,827
+     - 57,801
+     - 922,528
+
+Without buffers, the two LRU arrays take 4,101 of the caches' cells (512 flops), the
+refill buffers 444, and the lookup pipelines, tag compare, stores and control the rest.
+
+The estimate was low because 3,584 bits of state are kept in flops rather than in
+macros: 2,048 register-file bits, 1,024 difference bits and 512 LRU bits. Each of these
+bits costs about seven cells with its write enable, its share of the read multiplexers and
+the complement correction, so the register files, the difference registers with the
+captured copies and the LRU arrays take 25,429 cells, 63% of the count. The register files
+alone, with three 32-word read multiplexers each, are 14,165 cells. The other units
+together take 14,832 cells. In the routed layout the back end adds 12,009 buffers, clock
+tree cells, antenna diodes and lockup latches, and 5,530 tie cells (one for each tied
+pin), and scan replacement enlarges every chained flop, so the standard cells take
+922,528 um2 against the plan's 700,000 um2.
+
+``ENGINES`` was chosen at the first synthesis, of an earlier RTL, with these counts before
+scan replacement, the clock tree and repair:
 
 =======  ======  ===============  =====  ==========  =======  =======  =======
 ENGINES  Cells   Without buffers  Flops  Area (um2)  Group 0  Group 1  Group 2
@@ -713,8 +885,7 @@ ENGINES  Cells   Without buffers  Flops  Area (um2)  Group 0  Group 1  Group 2
 4        94,473  50,380           8,756  1,167,209   27.5%    28.8%    43.7%
 =======  ======  ===============  =====  ==========  =======  =======  =======
 
-Two engines come nearest to the planned 31,000 cells, and all three counts are above the
-plan's estimate.
+Two engines come nearest to the planned 31,000 cells, and every count is above it.
 
 Protocol models
 ---------------

@@ -13,35 +13,34 @@ BACKEND = FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(REPORTS) BUIL
 # Worst setup slack at global route that still goes on to detailed routing
 GLOBAL_WNS_LIMIT ?= -0.3
 
-.PHONY: cts route gds views check-skew check-scan check-holdshare check-utilization check-ir-shift sim-reset sim-scan
+.PHONY: cts route gds views views-commit check-views check-views-fault power-corners check-skew check-scan check-holdshare check-utilization check-ir-shift sim-reset sim-scan
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 gds: $(BUILD_DIR)/final.gds
-views: $(BUILD_DIR)/barometer.lef $(BUILD_DIR)/barometer_slow.lib $(BUILD_DIR)/barometer_typ.lib $(BUILD_DIR)/barometer_fast.lib
 
 # Stitch the scan chains
-$(BUILD_DIR)/3_5_scan.odb: $(BUILD_DIR)/3_place.odb flow/scan_stitch.py
+$(BUILD_DIR)/3_5_scan.odb: $(BUILD_DIR)/3_place.odb $(call source,flow/scan_stitch.py)
 	$(STAGE_LOG) $(OPENROAD_PYTHON) flow/scan_stitch.py $< $@ --report $(REPORTS)/scan_chains.txt 2>&1 | tee $(BUILD_DIR)/logs/3_5_scan.log
 
 # Build the clock tree and repair func timing
-$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_5_scan.odb flow/cts.tcl $(SDC_FILES)
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_5_scan.odb $(call source,flow/cts.tcl $(SDC_FILES))
 	$(STAGE_LOG) $(BACKEND) MODE=func INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_1_cts.log
 
 # Balance the ring branch and repair shift hold
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts.odb flow/cts.tcl $(SDC_FILES)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts.odb $(call source,flow/cts.tcl $(SDC_FILES))
 	$(STAGE_LOG) $(BACKEND) MODE=shift INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_2_shift.log
 
 # Route globally and judge the run
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call source,flow/route.tcl)
 	$(STAGE_LOG) $(BACKEND) STEP=global GLOBAL_WNS_LIMIT=$(GLOBAL_WNS_LIMIT) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_grt.log
 
 # Repair shift hold on global routes
-$(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/5_1_grt.odb flow/route.tcl
+$(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/5_1_grt.odb $(call source,flow/route.tcl)
 	$(STAGE_LOG) $(BACKEND) STEP=shift INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_shift.log
 
 # Route in detail
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_shift.odb flow/route.tcl
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_shift.odb $(call source,flow/route.tcl)
 	$(STAGE_LOG) $(BACKEND) STEP=detailed INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_route.log
 
 # Extract the routed layout as sign-off does
@@ -63,37 +62,118 @@ define eco_round
 	$(STAGE_LOG) $(BACKEND) ECO_MEND=$(3) ECO_SETUP_MARGIN=$(4) SPEF_DIR=$(BUILD_DIR)/eco$(2)_parasitics/parasitics INPUT_DB=$(BUILD_DIR)/$(1).odb OUTPUT_DB=$(BUILD_DIR)/5_eco$(2).odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_eco_$(2).log
 endef
 
-$(BUILD_DIR)/eco1_parasitics/done: $(BUILD_DIR)/5_route.odb $(SDC_FILES)
+$(BUILD_DIR)/eco1_parasitics/done: $(BUILD_DIR)/5_route.odb $(call source,$(SDC_FILES))
 	$(call extract_for_eco,5_route,1)
 
-$(BUILD_DIR)/5_eco1.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/eco1_parasitics/done flow/eco.tcl
+$(BUILD_DIR)/5_eco1.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/eco1_parasitics/done $(call source,flow/eco.tcl)
 	$(call eco_round,5_route,1,0,0.05)
 
-$(BUILD_DIR)/eco2_parasitics/done: $(BUILD_DIR)/5_eco1.odb $(SDC_FILES)
+$(BUILD_DIR)/eco2_parasitics/done: $(BUILD_DIR)/5_eco1.odb $(call source,$(SDC_FILES))
 	$(call extract_for_eco,5_eco1,2)
 
-$(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco1.odb $(BUILD_DIR)/eco2_parasitics/done flow/eco.tcl
+$(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco1.odb $(BUILD_DIR)/eco2_parasitics/done $(call source,flow/eco.tcl)
 	$(call eco_round,5_eco1,2,0,0.05)
 
-$(BUILD_DIR)/eco3_parasitics/done: $(BUILD_DIR)/5_eco2.odb $(SDC_FILES)
+$(BUILD_DIR)/eco3_parasitics/done: $(BUILD_DIR)/5_eco2.odb $(call source,$(SDC_FILES))
 	$(call extract_for_eco,5_eco2,3)
 
-$(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco2.odb $(BUILD_DIR)/eco3_parasitics/done flow/eco.tcl
+$(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco2.odb $(BUILD_DIR)/eco3_parasitics/done $(call source,flow/eco.tcl)
 	$(call eco_round,5_eco2,3,1,0.2)
 
 # Write the final database, netlist, parasitics and abstract
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_eco3.odb flow/finish.tcl $(SDC_FILES)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_eco3.odb $(call source,flow/finish.tcl $(SDC_FILES))
 	$(STAGE_LOG) $(BACKEND) STEP=final CORNER=slow INPUT_DB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef $(BUILD_DIR)/barometer.lef: $(BUILD_DIR)/final.odb ;
 
-# Write a timing view for each corner
-$(BUILD_DIR)/barometer_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/finish.tcl
-	$(STAGE_LOG) $(BACKEND) STEP=view CORNER=$* INPUT_DB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_view_$*.log
-
 # Stream the GDS
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/stream_gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call source,scripts/stream_gds.py)
 	$(STAGE_LOG) $(PYTHON_EXE) scripts/stream_gds.py $< $@ --macros $(MACROS) 2>&1 | tee $(BUILD_DIR)/logs/6_gds.log
+
+# Hand-off views, all in one folder
+VIEWS = $(BUILD_DIR)/views
+VIEW_PARASITICS = $(BUILD_DIR)/views_parasitics
+VIEW_LOG = set -o pipefail; mkdir -p $(VIEWS)/logs;
+VIEW_STEP = VIEWS_DIR=$(VIEWS) INPUT_DB=$(BUILD_DIR)/final.odb
+CORNERS := slow typ fast
+MODES := func shift
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+TIMING_VIEWS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/barometer_$(mode)_$(corner).lib))
+COMMITTED_VIEWS = $(VIEWS)/barometer.lef $(TIMING_VIEWS)
+
+views: $(VIEWS)/barometer.gds $(VIEWS)/barometer.lef $(VIEWS)/barometer.v $(VIEWS)/barometer_pg.v \
+  $(foreach corner,$(CORNERS),$(VIEWS)/barometer_$(corner).spef) $(TIMING_VIEWS) \
+  $(VIEWS)/barometer_func.sdc $(VIEWS)/barometer_shift.sdc
+
+# Extract the layout as sign-off does
+$(VIEW_PARASITICS)/done: $(BUILD_DIR)/final.odb $(call source,$(SDC_FILES))
+	$(VIEW_LOG) signoff run $(CONFIG) --only parasitics -D layout=$(BUILD_DIR)/final -j $(JOBS) --out $(VIEW_PARASITICS) 2>&1 | tee $(VIEWS)/logs/parasitics.log
+	touch $@
+
+$(VIEWS)/barometer_%.spef: $(VIEW_PARASITICS)/done
+	cp $(VIEW_PARASITICS)/parasitics/$(SIGNOFF_CORNER_$*).spef $@
+
+# Copy the layout, netlist and functional constraints
+$(VIEWS)/barometer.gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/barometer.v: $(BUILD_DIR)/final.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/barometer_func.sdc: $(BUILD_DIR)/final.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Write the netlist with supplies, the shift constraints and the abstract
+$(VIEWS)/barometer_pg.v: $(BUILD_DIR)/final.odb $(call source,flow/views.tcl)
+	$(VIEW_LOG) $(VIEW_STEP) STEP=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/netlist.log
+
+$(VIEWS)/barometer_shift.sdc: $(BUILD_DIR)/final.odb $(call source,$(SDC_FILES) flow/views.tcl)
+	$(VIEW_LOG) $(VIEW_STEP) STEP=sdc MODE=shift SDC=$(SHIFT_SDC) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/sdc_shift.log
+
+$(VIEWS)/barometer.lef: $(BUILD_DIR)/final.odb $(call source,flow/views.tcl)
+	$(VIEW_LOG) $(VIEW_STEP) STEP=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+
+# Write a timing view for each mode and corner
+$(VIEWS)/barometer_func_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/barometer_%.spef $(VIEWS)/barometer_func.sdc $(call source,flow/views.tcl)
+	$(VIEW_LOG) $(VIEW_STEP) STEP=lib MODE=func CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/lib_func_$*.log
+
+$(VIEWS)/barometer_shift_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/barometer_%.spef $(VIEWS)/barometer_shift.sdc $(call source,flow/views.tcl)
+	$(VIEW_LOG) $(VIEW_STEP) STEP=lib MODE=shift CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/lib_shift_$*.log
+
+# Copy the abstract and the timing views into the repository
+views-commit: $(COMMITTED_VIEWS)
+	mkdir -p views
+	cp $^ views/
+
+# Check the abstract and compare the timing views with flat timing
+check-views: views
+	$(VIEW_LOG) python3 scripts/check_lef.py $(VIEWS)/barometer.lef --config $(CONFIG) 2>&1 | tee $(VIEWS)/logs/check_lef.log
+	$(VIEW_LOG) python3 scripts/check_views.py $(VIEWS) 2>&1 | tee $(VIEWS)/logs/check_views.log
+
+# Show the comparison failing on a view with one arc moved
+check-views-fault: $(VIEWS)/barometer_func_slow.lib tests/faults/views_damaged_arc.py
+	mkdir -p $(VIEWS)/faults
+	python3 tests/faults/views_damaged_arc.py $< $(VIEWS)/faults/barometer_func_slow.lib
+	$(VIEW_LOG) ! python3 scripts/check_views.py $(VIEWS) --modes func --corners slow --view $(VIEWS)/faults/barometer_func_slow.lib 2>&1 | tee $(VIEWS)/logs/check_views_fault.log
+	grep -q "FAIL func slow: core_d_rdata\[0\] output rise" $(VIEWS)/logs/check_views_fault.log
+
+# Analyse power and drop at the slow and fast corners
+# Func mode runs the sign-off command's power and ir checks at each corner,
+# and shift mode runs the project's script on the sign-off extraction.
+power-corners: $(BUILD_DIR)/final.odb $(foreach corner,$(CORNERS),$(VIEWS)/barometer_$(corner).spef)
+	$(STAGE_LOG) for corner in slow fast; do \
+	  signoff run signoff/analysis/power_$$corner.toml --only power,ir -D layout=$(BUILD_DIR)/final -j $(JOBS) --out build/signoff/power_$$corner || exit 1; \
+	  python3 scripts/tap_currents.py build/signoff/power_$$corner/ir || exit 1; \
+	done 2>&1 | tee $(BUILD_DIR)/logs/power_corners.log
+	$(STAGE_LOG) for corner in $(CORNERS); do \
+	  python3 scripts/check_ir_shift.py $< --sdc $(SHIFT_SDC) --spef $(VIEWS)/barometer_$$corner.spef --corner $$corner \
+	    --threads $(JOBS) --currents --out build/signoff/ir_shift_$$corner || exit 1; \
+	done 2>&1 | tee $(BUILD_DIR)/logs/ir_shift_corners.log
 
 # Checks of the final layout
 check-scan: $(BUILD_DIR)/final.odb

@@ -7,8 +7,6 @@ set corner $::env(CORNER)
 set_thread_count 6
 
 # Read one corner
-# A timing view written with several corners loaded takes the slow
-# corner's clock-to-output at the fast one, so each corner has a session.
 set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set srams [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
@@ -44,21 +42,4 @@ if {$::env(STEP) eq "final"} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-}
-
-if {$::env(STEP) eq "view"} {
-  # Time the clocks alone
-  # The view is written without the ports' driving cells and loads, which
-  # the timer would otherwise count into every arc of the model.
-  create_clock -name clk -period 8.333 [get_ports clk]
-  create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
-  create_clock -name scan_clk -period 16.667 [get_ports scan_clk]
-  set_case_analysis 0 [get_ports scan_mode]
-  set_case_analysis 0 [get_ports scan_en]
-  set_propagated_clock [all_clocks]
-  read_spef $build/final.spef
-
-  # Write the timing view
-  write_timing_model -library_name barometer_$corner -cell_name barometer $build/barometer_$corner.lib
-  puts "finish: wrote the $corner timing view"
 }

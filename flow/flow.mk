@@ -7,6 +7,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 OPENROAD_PYTHON := openroad -python -exit
 STAGE_LOG = set -o pipefail; mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports;
 export BUILD_DIR ENGINES RTL_FILES
+SDC_SOURCES := constraints/barometer_func.sdc constraints/barometer_shift.sdc constraints/barometer_ports.sdc
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-fault
 
@@ -15,32 +16,32 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/reports/func_summary.txt $(BUILD_DIR)/reports/shift_summary.txt
 
 # Synthesize and count cells
-$(BUILD_DIR)/synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/synth_report.py flow/scan_groups.py
+$(BUILD_DIR)/synth.v: $(call source,$(RTL_FILES) design.json flow/synth.tcl flow/synth_report.py flow/scan_groups.py)
 	$(STAGE_LOG) yosys -q -l $(BUILD_DIR)/logs/1_synth.log -c flow/synth.tcl
 	$(STAGE_LOG) $(OPENROAD_PYTHON) flow/synth_report.py 2>&1 | tee $(BUILD_DIR)/logs/1_cells.log || { rm -f $@; exit 1; }
 
 # Size the outline and swap in scan flops
-$(BUILD_DIR)/2_1_outline.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/platform.tcl
+$(BUILD_DIR)/2_1_outline.odb: $(BUILD_DIR)/synth.v $(call source,flow/floorplan.tcl flow/platform.tcl)
 	$(STAGE_LOG) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/2_1_outline.log
 
 # Place the macros
-$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_1_outline.odb flow/macros.py
+$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_1_outline.odb $(call source,flow/macros.py)
 	$(STAGE_LOG) $(OPENROAD_PYTHON) flow/macros.py 2>&1 | tee $(BUILD_DIR)/logs/2_2_macros.log
 
 # Place the pins
-$(BUILD_DIR)/2_3_pins.odb: $(BUILD_DIR)/2_2_macros.odb flow/pins.py
+$(BUILD_DIR)/2_3_pins.odb: $(BUILD_DIR)/2_2_macros.odb $(call source,flow/pins.py)
 	$(STAGE_LOG) $(OPENROAD_PYTHON) flow/pins.py 2>&1 | tee $(BUILD_DIR)/logs/2_3_pins.log
 
 # Build the power grid
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_3_pins.odb flow/power.tcl
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_3_pins.odb $(call source,flow/power.tcl)
 	$(STAGE_LOG) $(OPENROAD) flow/power.tcl 2>&1 | tee $(BUILD_DIR)/logs/2_4_power.log
 
 # Place the cells
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb flow/place.tcl constraints/barometer_func.sdc constraints/barometer_ports.sdc
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(call source,flow/place.tcl constraints/barometer_func.sdc constraints/barometer_ports.sdc)
 	$(STAGE_LOG) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_place.log
 
 # Time each mode
-$(BUILD_DIR)/reports/%_summary.txt: $(BUILD_DIR)/3_place.odb flow/timing.tcl constraints/barometer_%.sdc constraints/barometer_ports.sdc
+$(BUILD_DIR)/reports/%_summary.txt: $(BUILD_DIR)/3_place.odb $(call source,flow/timing.tcl $(SDC_SOURCES))
 	$(STAGE_LOG) MODE=$* $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_timing_$*.log
 
 # Hold the placed design to the floorplan and scan targets

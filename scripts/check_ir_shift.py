@@ -9,9 +9,16 @@ import tempfile
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
 MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
-SUPPLY_V = 1.2
 # 2% at 1.25 times the peak, and static drop scales with current
 LIMIT_PCT = 2.0 / 1.25
+
+# Kit views by corner: cell Liberty, SRAM Liberty, supply
+# The kit's fast SRAM view is characterized at -55 C, beside the cells' -40 C.
+CORNERS = {
+    "typ": ("typical", "typ_1p20V_25C", "typ_1p20V_25C", 1.2),
+    "fast": ("fast", "fast_1p32V_m40C", "fast_1p32V_m55C", 1.32),
+    "slow": ("slow", "slow_1p08V_125C", "slow_1p08V_125C", 1.08),
+}
 
 # Each scan flop and lockup latch output toggles on every shift edge of its
 # group (an alternating pattern in every chain), scan_in toggles alike, and
@@ -19,7 +26,7 @@ LIMIT_PCT = 2.0 / 1.25
 # logic, and the clocks toggle at their own rates. The resulting average
 # power of each instance is its current source.
 SESSION = """
-set_thread_count 6
+set_thread_count @THREADS@
 foreach file {@LIBRARIES@} { read_liberty $file }
 read_db @DATABASE@
 set ::clock_tree_built 1
@@ -66,6 +73,8 @@ foreach name {VDD VSS} voltage {@SUPPLY@ 0.0} {
   if {![llength $shapes]} { error "IR: $name has no TopMetal1 shapes" }
 
   # Feed the net at six points along the long edges
+  # Two stripes can lie equally near a point, and the eastern one is taken,
+  # as the sign-off configuration's taps are.
   set port [lindex [$net getBTerms] 0]
   if {$port eq ""} { set port [odb::dbBTerm_create $net ${name}_feed] }
   set pin [odb::dbBPin_create $port]
@@ -79,7 +88,7 @@ foreach name {VDD VSS} voltage {@SUPPLY@ 0.0} {
         set px [expr {min(max($x, $left), $right)}]
         set py [expr {min(max($edge, $low), $high)}]
         set distance [expr {abs($px - $x) + abs($py - $edge)}]
-        if {$distance < $best_distance} {
+        if {$distance < $best_distance || ($distance == $best_distance && $left > [lindex $best 0])} {
           set best [list $left $low $right $high]
           set best_distance $distance
         }
@@ -95,11 +104,12 @@ foreach name {VDD VSS} voltage {@SUPPLY@ 0.0} {
         set box [list $xlow $low [expr {$xlow + $length}] $high]
       }
       odb::dbBox_create $pin $layer {*}$box
+      puts "TAPBOX $name [join [lmap value $box {format %.3f [expr {$value / double($units)}]}]]"
       puts "FEED $name [format %.1f [expr {([lindex $box 0] + [lindex $box 2]) / 2.0 / $units}]] [format %.1f [expr {([lindex $box 1] + [lindex $box 3]) / 2.0 / $units}]]"
     }
   }
   $pin setPlacementStatus FIRM
-  analyze_power_grid -net $name -voltage_file @FOLDER@/$name.voltage.csv
+  analyze_power_grid -net $name -voltage_file @FOLDER@/$name.voltage.csv @CURRENTS@
 }
 puts "IR DONE"
 """
@@ -107,6 +117,27 @@ puts "IR DONE"
 
 def log(text):
     print(f"check_ir_shift: {text}", flush=True)
+
+
+def tap_currents(path, boxes):
+    # Sum the current of every segment that leaves a tap's box on TopMetal1
+    totals = [0.0] * len(boxes)
+
+    def inside(box, x, y):
+        return box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3
+
+    with open(path) as stream:
+        reader = csv.reader(stream)
+        next(reader)
+        for row in reader:
+            if "TopMetal1" not in (row[0], row[3]):
+                continue
+            start = (float(row[1]), float(row[2]))
+            end = (float(row[4]), float(row[5]))
+            for index, box in enumerate(boxes):
+                if (row[0] == "TopMetal1" and inside(box, *start)) != (row[3] == "TopMetal1" and inside(box, *end)):
+                    totals[index] += abs(float(row[6]))
+    return totals
 
 
 def main():
@@ -117,10 +148,14 @@ def main():
     parser.add_argument("--rules", help="OpenRCX rules for extraction")
     parser.add_argument("--out", required=True, help="folder for the voltage files and the log")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--corner", choices=sorted(CORNERS), default="typ", help="Liberty views and supply")
+    parser.add_argument("--threads", type=int, default=6)
+    parser.add_argument("--currents", action="store_true", help="also give the current of each tap")
     args = parser.parse_args()
 
-    libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")]
-    libraries += [os.path.join(KIT, "sg13g2_sram", "lib", f"{macro}_typ_1p20V_25C.lib") for macro in MACROS]
+    corner, cell_view, sram_view, supply = CORNERS[args.corner]
+    libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cell_view}.lib")]
+    libraries += [os.path.join(KIT, "sg13g2_sram", "lib", f"{macro}_{sram_view}.lib") for macro in MACROS]
     for path in libraries + [args.database, args.sdc] + [path for path in (args.spef, args.rules) if path]:
         if not os.path.exists(path):
             sys.exit(f"check_ir_shift: {path} is missing")
@@ -132,12 +167,14 @@ def main():
         sys.exit("check_ir_shift: give --spef or --rules")
     os.makedirs(args.out, exist_ok=True)
     script = SESSION
+    current_output = "-enable_em -em_outfile @FOLDER@/$name.current.csv" if args.currents else ""
     for key, value in (("LIBRARIES", " ".join(libraries)), ("DATABASE", args.database), ("SDC", args.sdc),
-                       ("PARASITICS", parasitics), ("SUPPLY", str(SUPPLY_V)), ("FOLDER", args.out)):
+                       ("PARASITICS", parasitics), ("CURRENTS", current_output), ("SUPPLY", str(supply)),
+                       ("FOLDER", args.out), ("THREADS", str(args.threads))):
         script = script.replace(f"@{key}@", value)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)
-    log(f"analysing {args.database} in shift mode at the typical corner")
+    log(f"analysing {args.database} in shift mode at the {corner} corner")
     try:
         result = subprocess.run(["openroad", "-no_init", "-exit", handle.name], capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
@@ -156,7 +193,7 @@ def main():
 
     # Find the worst drop on each rail
     faults = []
-    for net, voltage in (("VDD", SUPPLY_V), ("VSS", 0.0)):
+    for net, voltage in (("VDD", supply), ("VSS", 0.0)):
         path = os.path.join(args.out, f"{net}.voltage.csv")
         if not os.path.exists(path):
             sys.exit(f"check_ir_shift: analyze_power_grid wrote no {path}")
@@ -166,11 +203,19 @@ def main():
             sys.exit(f"check_ir_shift: {path} holds no instance voltages")
         worst = max(rows, key=lambda row: abs(float(row["Voltage"]) - voltage))
         drop = abs(float(worst["Voltage"]) - voltage)
-        share = 100.0 * drop / SUPPLY_V
-        log(f"{net}: worst drop {drop * 1e3:.2f} mV ({share:.3f}% of {SUPPLY_V} V, {1.25 * share:.3f}% at 1.25 times) "
+        share = 100.0 * drop / supply
+        log(f"{net}: worst drop {drop * 1e3:.2f} mV ({share:.3f}% of {supply} V, {1.25 * share:.3f}% at 1.25 times) "
             f"at {worst['Instance']} ({worst['X location']}, {worst['Y location']}), limit {LIMIT_PCT:.1f}%")
         if share > LIMIT_PCT:
             faults.append(net)
+
+        # Report the current of each tap
+        if args.currents:
+            boxes = [tuple(map(float, line.split()[2:6])) for line in lines if line.startswith(f"TAPBOX {net} ")]
+            currents = tap_currents(os.path.join(args.out, f"{net}.current.csv"), boxes)
+            for box, current in zip(boxes, currents):
+                log(f"{net}: tap at ({(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f}) carries {current * 1e3:.2f} mA")
+            log(f"{net}: taps carry {sum(currents) * 1e3:.2f} mA together")
     if faults:
         log(f"FAIL: {', '.join(faults)}")
         sys.exit(1)

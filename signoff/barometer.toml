@@ -60,6 +60,9 @@ stage = "layout"
 reason = "scan flops replace plain flops before placement and the chains are stitched after it, so functional mode holds the scan controls low"
 
 # Power: the workload window with every engine mid-slice and a refill running
+# The typical corner, the default, is kept: the drop's share of the supply
+# moves by under 0.02 points at the slow and fast corners in this mode
+# (specification, Supply current and static drop).
 [power]
 workload = "test=workload"
 from_ns = "power_window_start_ns"
@@ -119,3 +122,12 @@ reason = "held data, loaded only while its handshake is idle and taken by the ot
 scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "test controls that the tester holds steady in each mode; scan_clk samples them only to start the divider"
+
+# Hand-off views, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/barometer.lef"
+built = "build/barometer/views/barometer.lef"
+
+[[rebuilt]]
+committed = "views/barometer_*.lib"
+built = "build/barometer/views/barometer_*.lib"
