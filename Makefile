@@ -60,6 +60,7 @@ own-checks:
 include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
+include tests/gate/replay.mk
 
 clean:
 	rm -rf build/barometer build/signoff
