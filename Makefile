@@ -21,7 +21,7 @@ endef
 
 source = $(foreach file,$(1),$(shell $(call stamp_command,$(file))))
 
-.PHONY: all test test-model bench early signoff own-checks clean
+.PHONY: all test test-model bench early signoff own-checks formal clean
 
 all: place
 
@@ -36,6 +36,10 @@ test-model:
 # Run the bench alone
 bench:
 	signoff run $(CONFIG) --only design,bench -j $(JOBS) --out build/signoff/bench
+
+# Prove the surviving mutants equal to the design under its own conditions
+formal:
+	$(MAKE) -C tests/formal run
 
 # Judge constraints on the placed database
 early: build/barometer/3_place.odb

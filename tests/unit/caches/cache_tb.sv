@@ -184,6 +184,7 @@ module cache_tb #(
   int        last_accept = 0;
   int        last_response = 0;
   logic      last_error = 1'b0;
+  int        fetch_errors = 0;
 
   function automatic int word_index(input logic [31:2] address);
     return int'({address[27:26], address[13:2]});
@@ -284,8 +285,14 @@ module cache_tb #(
         expected_t entry;
         entry = fetch_expected.pop_front();
         fetch_responses = fetch_responses + 1;
+        if (core_if_err === 1'b1) begin
+          fetch_errors = fetch_errors + 1;
+        end
         if (core_if_err !== entry.error || (!core_if_err && core_if_rdata !== entry.rdata)) begin
           fail($sformatf("fetch %h: rdata %h err %b, expected %h err %b", {entry.address, 2'b00}, core_if_rdata, core_if_err, entry.rdata, entry.error));
+        end
+        if (core_if_err && core_if_rdata !== 32'h0) begin
+          fail("fetch error response with nonzero rdata");
         end
       end
     end
@@ -326,6 +333,14 @@ module cache_tb #(
     if (rst_n && new_phase && htrans == 2'b10 && !hprot[0] && data_waiting) begin
       fetch_overtakes = fetch_overtakes + 1;
       fail("fetch started ahead of a waiting data request");
+    end
+  end
+
+  // Count refill beats returned while the core domain is in reset
+  int beats_in_reset = 0;
+  always @(posedge clk) begin
+    if (fetch_beat === 1'b1 && core_rst_n === 1'b0) begin
+      beats_in_reset = beats_in_reset + 1;
     end
   end
 
@@ -479,6 +494,7 @@ module cache_tb #(
   endtask
 
   int refills_before;
+  int errors_before;
   int reads_before;
   int transfers_before;
   int start_cycle;
@@ -760,6 +776,44 @@ module cache_tb #(
     gap_percent = 0;
     wait_ready(3000);
     random_traffic(300, 1'b0);
+
+    // Reset the core domain during an instruction refill
+    // The master completes the beats already issued, so the refill buffer takes them while
+    // the cache is in reset. The refill with ERROR below then replays the fetches behind it
+    // while the buffer still holds those beats.
+    $display("cache_tb: reset during an instruction refill, then a refill with ERROR");
+    u_memory.wait_percent = 0;
+    fetch(word_address(0, 0, 60, 0));
+    drain(200);
+    beats_in_reset = 0;
+    fetch(word_address(0, 1, 61, 0));
+    while (!(htrans == 2'b10 && !hprot[0] && hready === 1'b1)) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    #1;
+    apply_reset(4);
+    wait_ready(3000);
+    $display("cache_tb: %0d refill beats returned while the core domain was in reset", beats_in_reset);
+    if (beats_in_reset == 0) begin
+      fail("no refill beat was returned during the core reset");
+    end
+
+    // Refill with ERROR on the first beat, with fetches behind it
+    errors_before = fetch_errors;
+    u_memory.error_word[word_index(word_address(0, 2, 62, 0))] = 1'b1;
+    fetch(word_address(0, 2, 62, 0));
+    fetch(word_address(0, 0, 60, 0));
+    fetch(word_address(0, 0, 60, 1));
+    fetch(word_address(0, 3, 63, 1));
+    drain(500);
+    expect_count("fetch errors from the refill with ERROR", fetch_errors - errors_before, 1);
+
+    // Refill the same line without ERROR
+    u_memory.error_word[word_index(word_address(0, 2, 62, 0))] = 1'b0;
+    fetch(word_address(0, 2, 62, 0));
+    drain(200);
+    u_memory.wait_percent = 30;
 
     // Summary
     expect_count("func_old mismatches in data cache", u_dcache_memories.old_errors(), 0);
