@@ -372,7 +372,7 @@ in the next pass, and the system needs the other half to react. The reasoning is
 *Runtime self-test: LBIST, MBIST, ABIST and STL*, section 3.1. No slice is ever repeated,
 and the figures hold under any traffic that leaves a quarter of the cycles idle. The walk
 of the table and the result writes add to them. The testbench's workload run, with two
-engines and three quarters of the cycles busy, measures 206,281 cycles for a pass and 14
+engines and three quarters of the cycles busy, measures 205,068 cycles for a pass and 14
 idle cycles a word.
 
 Production test

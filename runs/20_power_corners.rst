@@ -12,13 +12,13 @@ Runs
 
 The sign-off extraction of the final layout, for the shift script::
 
-    signoff run signoff/barometer.toml --only parasitics -D layout=build/barometer/final -j 4 --out build/signoff/h5_parasitics
+    signoff run signoff/barometer.toml --only parasitics -D layout=build/barometer/final -j 4 --out build/signoff/corner_parasitics
 
     PASS  parasitics   3 of 3 items passed, 223 s
 
-Func mode needs the sign-off command at another corner. Its ``power.corner`` key was set
-in a configuration of its own outside the repository, which includes the project's and
-adds nothing else. The command read it without complaint (``signoff validate``: "The
+Func mode needs the sign-off command at another corner. Its ``power.corner`` key is set
+in a configuration for each corner (``signoff/analysis/power_fast.toml`` and
+``power_slow.toml``), which includes the project's and adds nothing else. The command read it without complaint (``signoff validate``: "The
 keys, types and limits are valid"), so no override was needed::
 
     include = "signoff/barometer.toml"
@@ -28,8 +28,8 @@ keys, types and limits are valid"), so no override was needed::
 
 ::
 
-    signoff run <scratch>/barometer_power_fast.toml --only power,ir -D layout=build/barometer/final -j 4 --out build/signoff/h5_power_fast
-    signoff run <scratch>/barometer_power_slow.toml --only power,ir -D layout=build/barometer/final -j 4 --out build/signoff/h5_power_slow
+    signoff run signoff/analysis/power_fast.toml --only power,ir -D layout=build/barometer/final -j 4 --out build/signoff/power_fast
+    signoff run signoff/analysis/power_slow.toml --only power,ir -D layout=build/barometer/final -j 4 --out build/signoff/power_slow
 
 The fast run took 10 minutes and the slow run 13. Each simulates the workload on the
 final netlist again and extracts its own corner. From the fast run::
@@ -48,7 +48,7 @@ each segment's current and sums it for each tap. The kit has no fast SRAM view a
 so the fast corner reads the SRAMs' -55 C view. Each run took about 3 minutes::
 
     python3 scripts/check_ir_shift.py build/barometer/final.odb --sdc constraints/barometer_shift.sdc \
-      --spef build/signoff/h5_parasitics/parasitics/fast_1p32V_m40C.spef --corner fast --threads 4 --currents \
+      --spef build/signoff/corner_parasitics/parasitics/fast_1p32V_m40C.spef --corner fast --threads 4 --currents \
       --out build/signoff/ir_shift_fast
 
     check_ir_shift: VDD: worst drop 11.78 mV (0.892% of 1.32 V, 1.116% at 1.25 times) at FILLER_312_1571 (765.6000, 1190.7000), limit 1.6%
@@ -70,9 +70,9 @@ peak.
 Mode   Corner   Power      Current      VDD drop  VSS drop  Run
                            (each rail)
 =====  =======  =========  ===========  ========  ========  =====================
-func   slow     56.31 mW   52.14 mA     0.463%    0.424%    h5_power_slow
+func   slow     56.31 mW   52.14 mA     0.463%    0.424%    power_slow
 func   typical  70.39 mW   58.66 mA     0.475%    0.432%    run 14 (whole)
-func   fast     85.54 mW   64.81 mA     0.476%    0.434%    h5_power_fast
+func   fast     85.54 mW   64.81 mA     0.476%    0.434%    power_fast
 shift  slow     91.50 mW   84.72 mA     0.952%    1.133%    ir_shift_slow
 shift  typical  105.43 mW  87.86 mA     0.887%    1.067%    ir_shift_typ
 shift  fast     129.31 mW  97.96 mA     0.892%    1.050%    ir_shift_fast
