@@ -157,9 +157,9 @@ To run the production test, which destroys the contents of every memory:
 
 1. Keep the cores idle. Send one frame with S1 bit 2 (production start) set and the other
    settings as they are.
-2. Send frames that only read, about every 10 us, until S1 bit 2 (busy) is low and bit 3
-   (done) is high. The test takes 30,720 ``clk`` cycles (256 us at 120 MHz) with two
-   engines.
+2. Send frames that only read until S1 bit 2 (busy) is low and bit 3
+   (done) is high. The test takes 30,983 ``clk`` cycles (258.2 us at 120 MHz) from the
+   start command to done with two engines.
 3. Read S1 bit 4 (failed). On a failure, S3 gives the failing memory in bits 52:49, the
    address in bits 61:53 and the lowest failing bit in bits 66:62. Memory numbers are
    those of the Barometer-OST specification, Memories (8 and 9 are the register files,
@@ -189,9 +189,9 @@ is an alternating pattern in every chain.
 The table gives each tap (the centre of its 6 x 6 um landing on TopMetal1, in um from the
 block's origin) and the current it carries at each mode's peak. The fast corner draws the
 most current in both modes. Functional currents come from the sign-off command's IR
-analysis of the workload window (run 14 at the typical corner, run 20 at the fast corner)
-and shift currents from the project's shift-mode analysis (run 20), both summed for each
-tap by ``scripts/tap_currents.py`` and ``scripts/check_ir_shift.py --currents``.
+analysis of the workload window and shift currents from the project's shift-mode
+analysis, all recorded in run 20 and summed for each tap by ``scripts/tap_currents.py`` and
+``scripts/check_ir_shift.py --currents``.
 
 .. list-table::
    :header-rows: 2
@@ -214,92 +214,92 @@ tap by ``scripts/tap_currents.py`` and ``scripts/check_ir_shift.py --currents``.
    * - VDD south west
      - 357.2
      - 12.34
-     - 10.41
-     - 11.52
+     - 9.88
+     - 10.91
      - 17.13
      - 19.20
    * - VDD north west
      - 357.2
      - 1344.68
-     - 10.18
-     - 11.31
+     - 9.40
+     - 10.41
      - 13.37
      - 15.06
    * - VDD south middle
      - 1113.2
      - 12.34
-     - 10.56
-     - 11.66
+     - 10.34
+     - 11.39
      - 15.17
      - 16.72
    * - VDD north middle
      - 1113.2
      - 1345.09
-     - 12.30
-     - 13.55
+     - 11.99
+     - 13.19
      - 16.04
      - 17.63
    * - VDD south east
      - 1818.8
      - 12.34
-     - 7.77
-     - 8.57
+     - 7.74
+     - 8.53
      - 11.72
      - 13.08
    * - VDD north east
      - 1818.8
      - 1344.68
-     - 7.44
-     - 8.20
+     - 7.42
+     - 8.17
      - 14.43
      - 16.26
    * - VSS south west
      - 382.4
      - 12.34
-     - 10.10
-     - 11.18
+     - 9.57
+     - 10.57
      - 15.68
      - 17.61
    * - VSS north west
      - 382.4
      - 1344.68
-     - 10.33
-     - 11.48
+     - 9.52
+     - 10.54
      - 13.26
      - 14.96
    * - VSS south middle
      - 1088.0
      - 11.93
-     - 10.27
-     - 11.33
+     - 10.05
+     - 11.07
      - 15.07
      - 16.60
    * - VSS north middle
      - 1088.0
      - 1344.68
-     - 12.38
-     - 13.64
+     - 12.06
+     - 13.27
      - 16.80
      - 18.44
    * - VSS south east
      - 1793.6
      - 11.93
-     - 7.81
-     - 8.62
+     - 7.80
+     - 8.59
      - 12.02
      - 13.41
    * - VSS north east
      - 1793.6
      - 1344.68
-     - 7.77
-     - 8.57
+     - 7.76
+     - 8.55
      - 15.01
      - 16.91
 
-Each rail carries 58.7 mA in all (70.4 mW) in the functional workload at the typical
-corner and 64.8 mA (85.5 mW) at the fast corner, and 87.9 mA (105.4 mW) and 98.0 mA
+Each rail carries 56.8 mA in all (68.1 mW) in the functional workload at the typical
+corner and 62.6 mA (82.6 mW) at the fast corner, and 87.9 mA (105.4 mW) and 98.0 mA
 (129.3 mW) in shift. The worst drop inside the block is 1.133% of the supply on ``VSS``
-in shift mode at the slow corner (1.42% at 1.25 times the peak), and 0.476% in the
+in shift mode at the slow corner (1.42% at 1.25 times the peak), and 0.463% in the
 functional workload. The Barometer-OST specification, Supply current and static drop,
 gives every corner.
 
@@ -395,3 +395,31 @@ the density rules over the block as over the rest of the die.
 The constraints of the functional and the shift mode are kept in ``constraints/``, one
 file a mode and one for the ports. Figures that rest on a typical-only or abstract model
 are marked as estimates in the run records.
+
+Production test on the final netlist
+------------------------------------
+
+``make production-march`` runs the production sequence above on ``final.v`` as a tester
+would: the frames of ``tests/cases/production_march.txt`` on the ring pins, the polling
+until done, and the results read from ``ring_out``. It runs once with the kit's cell and
+SRAM models in Icarus, once with injected stuck-at, transition and coupling faults in
+every macro type and in a register file, and once each with the slow corner's late and
+the fast corner's early delays from SDF. With two engines the test takes 30,983 ``clk``
+cycles (258.2 us at 120 MHz) from the start command to done, set by engine 0 and its
+3,072 words of cache memory. Run 22 gives the cycles of each memory.
+
+What was not checked
+--------------------
+
+* The abstract has not been used in a chip-level router or grid run, and
+  ``barometer_pg.v`` has not been through LVS or simulation.
+* The Liberty views have been read by OpenSTA and Yosys only. Their setup and hold arcs do
+  not follow the slew at the pins.
+* The shift views hold no insertion delay for ``scan_clk`` and need the chip's shift
+  constraints described above.
+* The delay-annotated production runs do not check setup or hold and leave wire delays
+  out. Setup and hold are covered by the sign-off timing in both modes at every corner.
+* The production runs with injected faults are two-state, on cell models written from the
+  Liberty.
+* The static drop gives each metal layer one sheet resistance at every corner, and no
+  dynamic drop was analysed.

@@ -610,8 +610,8 @@ corner's supply at the peak itself.
 Mode   Corner                  Power     Current   Drop VDD  Drop VSS
 =====  ======================  ========  ========  ========  ========
 func   slow, 1.08 V, 125 C     56.3 mW   52.1 mA   0.463%    0.424%
-func   typical, 1.20 V, 25 C   70.4 mW   58.7 mA   0.475%    0.432%
-func   fast, 1.32 V, -40 C     85.5 mW   64.8 mA   0.476%    0.434%
+func   typical, 1.20 V, 25 C   68.1 mW   56.8 mA   0.455%    0.416%
+func   fast, 1.32 V, -40 C     82.6 mW   62.6 mA   0.455%    0.417%
 shift  slow, 1.08 V, 125 C     91.5 mW   84.7 mA   0.952%    1.133%
 shift  typical, 1.20 V, 25 C   105.4 mW  87.9 mA   0.887%    1.067%
 shift  fast, 1.32 V, -40 C     129.3 mW  98.0 mA   0.892%    1.050%
@@ -625,7 +625,7 @@ the hot slow corner never draws the most.
 
 The drop, as a share of the supply, hardly depends on the corner, because the current
 rises with the supply at about the same rate as the supply itself. In func mode the three
-corners lie within 0.013 points of each other, and the typical figure stands for all of
+corners lie within 0.008 points of each other, and the typical figure stands for all of
 them. In shift mode the slow corner gives the largest share, 1.133% on ``VSS`` (1.42% at
 1.25 times the peak), 0.07 points above the typical figure. Half of the shift power is the
 switching of net capacitance, and the slow extraction has 12% more wire capacitance than

@@ -31,15 +31,15 @@ keys, types and limits are valid"), so no override was needed::
     signoff run signoff/analysis/power_fast.toml --only power,ir -D layout=build/barometer/final -j 4 --out build/signoff/power_fast
     signoff run signoff/analysis/power_slow.toml --only power,ir -D layout=build/barometer/final -j 4 --out build/signoff/power_slow
 
-The fast run took 10 minutes and the slow run 13. Each simulates the workload on the
-final netlist again and extracts its own corner. From the fast run::
+Each simulates the workload on the final netlist again and extracts its own corner. The
+first fast run read the bench as it was before run 17 (85.54 mW), so both corners were run
+again with ``make power-corners``, after the bench change, and the typical corner comes
+from the record run of the new bench figures (``build/signoff/record``). From the fast
+run::
 
-    PASS  power        4 of 4 items passed, 383 s
-            note: activity is counted from 56255 to 56655 ns of the run's 1.77251e+06
-    PASS  ir           2 of 2 items passed, 604 s
-    total     85.54 mW on the run test=workload, mode func, corner fast_1p32V_m40C
-    drop/VSS  0.43394 % (at most 1.6), 5.73 mV at delaybuf_4_clk (858, 771.509)
-    drop/VDD  0.47606 % (at most 1.6), 6.28 mV at clkbuf_1_0_1_clk_group0_regs (766.997, 903.872)
+    total     82.64 mW on the run test=workload, mode func, corner fast_1p32V_m40C
+    drop/VSS  0.41674 % (at most 1.6), 5.5 mV at delaybuf_4_clk (858, 771.509)
+    drop/VDD  0.4553 % (at most 1.6), 6.01 mV at clkbuf_1_0_1_clk_group0_regs (766.997, 903.872)
 
 The shift script gained three options, which leave ``make check-ir-shift`` as it was:
 ``--corner`` (``typ``, the default, ``fast`` or ``slow``) picks the kit's Liberty views and
@@ -71,8 +71,8 @@ Mode   Corner   Power      Current      VDD drop  VSS drop  Run
                            (each rail)
 =====  =======  =========  ===========  ========  ========  =====================
 func   slow     56.31 mW   52.14 mA     0.463%    0.424%    power_slow
-func   typical  70.39 mW   58.66 mA     0.475%    0.432%    run 14 (whole)
-func   fast     85.54 mW   64.81 mA     0.476%    0.434%    power_fast
+func   typical  68.12 mW   56.77 mA     0.455%    0.416%    record
+func   fast     82.64 mW   62.61 mA     0.455%    0.417%    power_fast
 shift  slow     91.50 mW   84.72 mA     0.952%    1.133%    ir_shift_slow
 shift  typical  105.43 mW  87.86 mA     0.887%    1.067%    ir_shift_typ
 shift  fast     129.31 mW  97.96 mA     0.892%    1.050%    ir_shift_fast
@@ -81,7 +81,7 @@ shift  fast     129.31 mW  97.96 mA     0.892%    1.050%    ir_shift_fast
 The fast corner draws the most current in both modes, 10% (func) and 11% (shift) above
 typical, because each transition draws a charge that grows with the 1.32 V supply.
 Leakage stays below 0.07 mW everywhere. The drop as a share of the supply moves little,
-since the current follows the supply: func lies within 0.013 points. In shift the slow
+since the current follows the supply: func lies within 0.008 points. In shift the slow
 corner is worst (1.133% on ``VSS``, 1.416% at 1.25 times), because half of its power is
 the switching of net capacitance and the slow extraction scales that by 1.12, so its
 current is only 3.6% below typical at a 10% lower supply. The sign-off figure at the
@@ -93,10 +93,10 @@ Current of each tap
 The sign-off command's IR reports give the current of each grid segment
 (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), not of each source. The func currents
 below are the sums, for each source in ``power.sources``, of the segments that leave its
-6 x 6 um box on TopMetal1, taken from run 14's ``build/signoff/whole/ir`` and from the two
-runs above. The shift currents come from ``check_ir_shift.py --currents``, which does the
+6 x 6 um box on TopMetal1 (``scripts/tap_currents.py``), taken from the record run's
+``build/signoff/record/ir`` and from the two runs above. The shift currents come from ``check_ir_shift.py --currents``, which does the
 same over its own 10 um feed boxes. In every run the six taps of a rail add up to the
-power over the supply (58.66 mA at typical in func mode).
+power over the supply (56.77 mA at typical in func mode).
 
 Taps are named by their edge and their place along it, west (one sixth), middle and east
 (five sixths). The first shift runs fed the middle ``VDD`` taps from the TopMetal1 stripe
@@ -111,20 +111,20 @@ The ``VDD`` drop in shift mode rose by 0.012 to 0.032 points (typical 0.871% to 
 Tap           func     func     func     shift    shift    shift
               slow     typical  fast     slow     typical  fast
 ============  =======  =======  =======  =======  =======  =======
-VDD south W   9.07     10.41    11.52    16.47    17.13    19.20
-VDD north W   8.61     10.18    11.31    12.83    13.37    15.06
-VDD south M   9.48     10.56    11.66    14.68    15.17    16.72
-VDD north M   10.99    12.30    13.55    15.54    16.04    17.63
-VDD south E   7.14     7.77     8.57     11.32    11.72    13.08
-VDD north E   6.84     7.44     8.20     13.88    14.43    16.26
-VDD all six   52.13    58.67    64.81    84.71    87.86    97.94
-VSS south W   8.79     10.10    11.18    15.08    15.68    17.61
-VSS north W   8.72     10.33    11.48    12.72    13.26    14.96
-VSS south M   9.22     10.27    11.33    14.59    15.07    16.60
-VSS north M   11.06    12.38    13.64    16.28    16.80    18.44
-VSS south E   7.19     7.81     8.62     11.61    12.02    13.41
-VSS north E   7.16     7.77     8.57     14.44    15.01    16.91
-VSS all six   52.14    58.66    64.81    84.72    87.85    97.94
+VDD south W   9.07     9.88     10.91    16.47    17.13    19.20
+VDD north W   8.61     9.40     10.41    12.83    13.37    15.06
+VDD south M   9.48     10.34    11.39    14.68    15.17    16.72
+VDD north M   10.99    11.99    13.19    15.54    16.04    17.63
+VDD south E   7.14     7.74     8.53     11.32    11.72    13.08
+VDD north E   6.84     7.42     8.17     13.88    14.43    16.26
+VDD all six   52.13    56.77    62.60    84.71    87.86    97.94
+VSS south W   8.78     9.57     10.57    15.08    15.68    17.61
+VSS north W   8.72     9.52     10.54    12.72    13.26    14.96
+VSS south M   9.22     10.05    11.07    14.59    15.07    16.60
+VSS north M   11.06    12.06    13.27    16.28    16.80    18.44
+VSS south E   7.19     7.80     8.59     11.61    12.02    13.41
+VSS north E   7.16     7.76     8.55     14.44    15.01    16.91
+VSS all six   52.14    56.77    62.60    84.72    87.85    97.94
 ============  =======  =======  =======  =======  =======  =======
 
 Currents in mA. The largest is 18.44 mA, on the north middle ``VSS`` tap in shift mode at
