@@ -45,13 +45,15 @@ formal:
 early: build/barometer/3_place.odb
 	signoff run $(CONFIG) --early build/barometer/3_place.odb -j $(JOBS) --out build/signoff/early
 
-# Rebuild to GDS and run every sign-off check, then the project's own checks
+# Rebuild to GDS and run every sign-off check, the project's own checks and
+# the production test of the final netlist
 # The own checks run even when the sign-off command reports misses, and the
 # target fails if either part fails.
 signoff: gds views
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/barometer || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) -j 3 production-march || status=1; \
 	exit $$status
 
 own-checks:
@@ -65,6 +67,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
 include tests/gate/replay.mk
+include flow/production.mk
 
 clean:
 	rm -rf build/barometer build/signoff
