@@ -45,4 +45,22 @@ Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place
 sign-off run on run 12's layout: SIGNOFF PASS), 15_clean_rebuild.rst (rebuilds from a clean
 checkout: the first stopped in ECO round 2), 16_clean_make_signoff.rst (one ``make signoff`` from a
 clean checkout: SIGNOFF PASS, own checks pass, 4 h 43 min),
+17_bench_replay.rst (one generator for each bench stream; equal port logs on the RTL and
+both netlists), 18_mutant_survivors.rst (the four survivors simulated and proved),
+19_planned_size.rst (cells and area by unit), 20_power_corners.rst (power, IR and tap
+currents at every corner), 21_views.rst (hand-off views from the sign-off parasitics),
+22_production_march.rst (production March C- on the final netlist),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
+
+Runs 17 to 23 are analyses and checks of run 12's layout, which none of them changed.
+
+===  ===============================  ==================================================
+run  what ran                         result
+===  ===============================  ==================================================
+17   bench on RTL, synth.v, final.v   equal port logs; pass 205,068 cycles, 68.12 mW
+18   four mutants, simulation, proof  no port difference in 12 runs; 9 of 9 proofs
+19   cell count by unit               40,261 cells after synthesis, 57,801 routed
+20   power and IR at three corners    worst 1.133% (shift, slow, VSS) against 1.6%
+21   views and flat timing            every arc within 5 ps (0.7 ps worst)
+22   production March on final.v      pass; 12 of 12 faults; slow and fast SDF pass
+===  ===============================  ==================================================

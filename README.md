@@ -18,97 +18,113 @@ edge, and the flops coloured by scan group (blue 0, red 1, green 2).
 
 ## Status
 
-The RTL is frozen, and the die is fixed at 2,176 x 1,360 um. Run 12 took the frozen RTL to
-a routed GDS with three rounds of a timing ECO on the sign-off command's own parasitics.
-One whole run of the sign-off command on that layout (run 14, `runs/14_whole_signoff.rst`)
-gave **SIGNOFF PASS**: 30 checks passed in both modes and at every corner, DRC and LVS
-included, and the record check found every main figure within 2% of `runs/signoff.csv`.
-The project's own checks pass on the same layout. `signoff/pending` holds no row.
-
-`make signoff` from a clean checkout of commit e9a569a, with an empty `HOME` and 8
-threads (run 16, `runs/16_clean_make_signoff.rst`), rebuilt that layout byte for byte
-(databases, DEF, netlist, LEF and Liberty views identical; the GDS and SPEF differ only in
-their dates), gave **SIGNOFF PASS** again (29 checks passed; the lock check does not apply
-in a clone without the specification's limits beside it, and run 14 passed it), and
-passed every one of the project's own checks. It exited with status 0 after 4 h 43 min:
-3 h 16 min to the GDS and views, 80 min of sign-off (drc the longest), 8 min of own checks.
-Run 15 (`runs/15_clean_rebuild.rst`) records the earlier rebuild that stopped in ECO
-round 2 and the flow fix that followed it.
+The RTL is frozen, and the die is fixed at 2,176 x 1,360 um (2,959,360 um2, the outline
+goal of the specification's limits). Run 12 took the frozen RTL to a routed GDS with three
+rounds of a timing ECO on the sign-off command's own parasitics, and that layout is the
+one handed off. One whole run of the sign-off command on it (run 14) gave **SIGNOFF
+PASS**, and `make signoff` from a clean checkout of commit e9a569a (run 16) rebuilt it byte
+for byte and gave **SIGNOFF PASS** again, with every own check passing.
 
 Open: nothing of the sign-off; the known weaknesses below stay.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, twelve runs on the RTL | pass | pass | run 12 sign-off (bench) |
-| full test pass at a quarter of cycles idle | 600,000 cycles | 206,281 cycles | bench `+test=workload` |
-| idle cycles per word | 14 | 14 | bench `+test=workload` |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | run 12 sign-off (mutants) |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | run 12 sign-off (coverage) |
-| bench on the synthesized and final netlists, four starts | pass | pass, all twelve runs | run 12 sign-off (gatesim) |
-| netlists equal to synthesis and RTL (equiv, rtl) | pass | pass | run 12 sign-off |
-| crossings, structure, size | pass | pass | run 12 sign-off |
+| bench, twelve runs on the RTL | pass | pass | run 23 (bench) |
+| same traffic on the RTL and both netlists, port logs | equal | equal, 198,261 lines (`+test=random +seed=7`) | run 17, `make replay-compare` |
+| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | run 23, bench `+test=workload` |
+| idle cycles per word | 14 | 14 | run 23, bench `+test=workload` |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | run 23 (mutants) |
+| surviving mutants equal to the design at their ports | proved | 9 of 9 proofs | run 18, `make formal` |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | run 23 (coverage) |
+| bench on the synthesized and final netlists, four starts | pass | pass, 24 of 24 | run 23 (gatesim) |
+| netlists equal to synthesis and RTL (equiv, rtl) | pass | pass | run 23 |
+| crossings, structure, size | pass | pass | run 23 |
 | protocol models | no error or deadlock, 5 minutes each | pass, 123 s and 29 s | `make model` (earlier machine) |
-| cells after synthesis, ENGINES = 2, buffers aside | about 31,000 planned | 40,261 (46,204 with buffers) | run 12 |
-| macro area | at least 579,800 um2 | 579,854 um2 | run 12 |
-| utilization, cells and macros over the core | 52% | 51.92% (2,176 x 1,360 um die) | run 12, `check_utilization.py` |
-| routed setup, func, slow / typical / fast | 0 | +0.024 / +1.118 / +1.649 ns | run 12 sign-off (slack) |
-| routed hold, func, slow / typical / fast | 0 | +0.259 / +0.149 / +0.049 ns | run 12 sign-off (slack) |
-| routed setup, shift, slow | 0 | +3.708 ns | run 12 sign-off (slack) |
-| routed hold, shift, slow / typical / fast | 0 | +0.259 / +0.160 / +0.089 ns | run 12 sign-off (slack) |
-| slew, capacitance, fanout, port buffers | none over | none over | run 12 sign-off (electrical) |
-| clock skew at the registers (sign-off) | 0.6 ns | 0.405 ns | run 12 sign-off (clocks) |
-| skew per domain and shift group | 0.6 ns | 0.395 ns core, 0.337 ns worst group | run 12, `check_skew.py` |
-| largest scan group share | 40% | 37.2% (group 2) | run 12, `check_scan.py` |
-| scan chains balanced | within 2% | 876 and 875 flops | run 12, `check_scan.py` |
-| scan shift through every chain, final netlist | pass | pass, 0 wrong bits | run 12, `tests/gate/scan_tb.sv` |
-| no control output unknown after reset (Icarus, four states) | pass | pass | run 12, `tests/gate/reset_tb.v` |
-| hold buffers, share of cell area | 8% | 0.71% | run 12, `check_holdshare.py` |
-| static IR drop, func workload window (typical corner) | 1.6% at the peak | 0.47% (VDD), 0.43% (VSS) at 70.4 mW | run 12 sign-off (ir) |
-| static IR drop, shift mode, alternating pattern in every chain | 1.6% at the peak | 1.07% (VSS), 0.87% (VDD) at 105 mW | run 12, `check_ir_shift.py` |
-| routing rules, antennas, grid, placement, macros | clean | pass (0 rule markers, 0 antenna nets, 0 opens) | run 12 sign-off |
-| LVS | clean | pass, 12 of 12 items | run 12 sign-off |
-| DRC (kit deck) | clean | pass, 862 rules, 0 markers; GDS equal to the database | run 12 sign-off |
+| cells after synthesis, ENGINES = 2, buffers aside | 62,000 (twice the planned 31,000) | 40,261 (46,204 with buffers, 57,801 routed) | run 19, `size_by_unit.py` |
+| macro area | at least 579,800 um2 | 579,854 um2 | run 23 (goals) |
+| die area | 2,959,000 to 2,960,000 um2 | 2,959,360 um2 | run 23 (goals) |
+| utilization, cells and macros over the core | 52% | 51.92% | run 16, `check_utilization.py` |
+| routed setup, func, slow / typical / fast | 0 | +0.024 / +1.118 / +1.649 ns | run 23 (slack) |
+| routed hold, func, slow / typical / fast | 0 | +0.259 / +0.149 / +0.049 ns | run 23 (slack) |
+| routed setup, shift, slow | 0 | +3.708 ns | run 23 (slack) |
+| routed hold, shift, slow / typical / fast | 0 | +0.259 / +0.160 / +0.089 ns | run 23 (slack) |
+| slew, capacitance, fanout, port buffers | none over | none over | run 23 (electrical) |
+| clock skew at the registers (sign-off) | 0.6 ns | 0.405 ns | run 23 (clocks) |
+| skew per domain and shift group | 0.6 ns | 0.395 ns core, 0.337 ns worst group | run 16, `check_skew.py` |
+| largest scan group share | 40% | 37.2% (group 2) | run 16, `check_scan.py` |
+| scan chains balanced | within 2% | 876 and 875 flops | run 16, `check_scan.py` |
+| scan shift through every chain, final netlist | pass | pass, 0 wrong bits | run 16, `tests/gate/scan_tb.sv` |
+| no control output unknown after reset (Icarus, four states) | pass | pass | run 16, `tests/gate/reset_tb.v` |
+| hold buffers, share of cell area | 8% | 0.71% | run 16, `check_holdshare.py` |
+| power, func workload window (typical) | none | 68.12 mW | run 23 (power) |
+| static IR drop, func workload window, worst corner | 1.6% at the peak | 0.463% (VDD, slow); 0.455% at typical | runs 20 and 23 (ir) |
+| static IR drop, shift mode, alternating pattern, worst corner | 1.6% at the peak | 1.133% (VSS, slow); 1.067% at typical | run 20, `check_ir_shift.py` |
+| routing rules, antennas, grid, placement, macros | clean | pass | run 23 |
+| LVS | clean | pass | run 23 (lvs) |
+| DRC (kit deck) | clean | pass | run 23 (drc) |
+| hand-off views: timing views against flat timing | 5 ps | 0.7 ps worst, every arc | run 21, `make check-views` |
+| committed LEF and Liberty views equal to the rebuilt ones | 1% | pass, 7 of 7 | run 23 (rebuilt) |
+| production March C- on the final netlist, 13 memories | pass; each injected fault reported | pass; 12 of 12 faults; slow and fast SDF runs pass | run 22, `make production-march` |
 
-Figures come from commit 2e8b7d5 and the layout of run 12 (`runs/12_eco_signoff.rst`); the
-whole sign-off run of commit 96c51c7 on that layout (run 14) and the clean-checkout
-`make signoff` of commit e9a569a (run 16) repeated them.
-The frozen RTL is that of commit 982e66e. Timing is the sign-off command's, with its own
-extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
+Figures come from the layout of run 12 (`runs/12_eco_signoff.rst`), whose RTL is that of
+commit 982e66e. Run numbers name the records in `runs/`. Timing is the sign-off command's,
+with its own extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
+Power and IR figures rest on the kit's SRAM Liberty views, and the SRAMs' fast view is at
+-55 C where the corner is at -40 C.
 
-Known weaknesses:
+Known weaknesses, and what became of the earlier ones:
 
-- Four mutants survive the bench (three of the general draw, one of the control draw).
-  Each was traced to a change that no port or macro pin shows under the specification;
-  the reasons are in `runs/13_mutants.rst`.
-- The bench draws its random traffic from one generator shared by processes that run on
-  the same clock edge, so a netlist can receive different traffic from the RTL. Every run
-  passes on both netlists from four starts, but the traffic of a netlist run is not that
-  of the RTL run.
+- Closed: the bench's random traffic no longer depends on the order in which the
+  simulator wakes processes. Each stream has its own generator, and the RTL and both
+  netlists give equal port logs (run 17).
+- Closed: the four mutants that the bench cannot catch were each simulated on a mutated
+  copy (no difference at any port in the twelve runs) and proved equal to the design at
+  their ports under the design's own conditions (run 18). Some of those conditions are
+  assumed on neighbouring modules and shown only by simulation there: the bus master's
+  beat order for survivor 0 and the spacing of ring commands for survivor 1.
+- The power window is chosen by its content (every engine mid-slice, a refill stalled on
+  the bus), not as the busiest 400 ns of the workload, so its figure follows the random
+  draw. The replayable traffic moved it from 70.39 to 68.12 mW, because in the new draw
+  the fetch port waits behind the stalled refill.
 - The flow's own extraction reads about 0.5 ns more setup slack than the sign-off
   command's, whose slow corner scales capacitance by 1.12. The timing ECO therefore reads
-  the sign-off command's parasitics, which costs an extraction run for each round.
+  the sign-off command's parasitics, and the hand-off SPEF and Liberty views are written
+  from them too.
 - The timing ECO's rounds 1 and 2 repair setup to 0.05 ns and leave the nets over a
   limit to round 3, because with buffering and 0.2 ns in round 1 the resizer stopped in
-  round 2 on a global route that it could not walk (RSZ-0074). The stop repeats on the
-  same net in a separate build; the cause inside the tool was not found. The trials are
-  in `runs/15_clean_rebuild.rst` and `runs/16_clean_make_signoff.rst`.
+  round 2 on a global route that it could not walk (RSZ-0074). The cause inside the tool
+  was not found (runs 15 and 16).
+- The production March runs with injected faults are two-state (Verilator, cell models
+  from the Liberty), because the bench's fault models do not compile in Icarus. The
+  delay-annotated runs check no setup or hold and leave wire delays out (run 22).
 
 ## Using the repository
 
 The project needs these tools on the path: `signoff` (the sign-off command, which judges
 everything the project builds), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout, Python 3 with pytest, and rumur for the protocol models. The IHP SG13G2
-kit must be installed under `$PDK_ROOT`, and ORFS's platform files under `$FLOW_HOME`.
+Verilog, KLayout, Python 3 with pytest, rumur for the protocol models, and SymbiYosys with
+yices for `make formal`. The IHP SG13G2 kit must be installed under `$PDK_ROOT`, and
+ORFS's platform files under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
 | `make test` | the reference-model tests, then the sign-off command's lock, design, bench, coverage and mutant checks (the CI test command) |
 | `make model` | both Murphi models, about 3 minutes (outside CI) |
+| `make formal` | the proofs of the four surviving mutants (SymbiYosys with yices), about 3 minutes |
 | `make place` | synthesis, floorplan, power grid, scan replacement, placement and placed timing of both modes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | the sign-off command's constraint checks on the placed database |
-| `make gds views` | scan stitching, clock trees, routing, the three timing ECO rounds, GDS, LEF and Liberty views |
-| `make signoff` | everything above, the whole sign-off run and the project's own checks (hours, outside CI) |
+| `make gds` | scan stitching, clock trees, routing, the three timing ECO rounds and the GDS |
+| `make views` | every hand-off view in `build/barometer/views/` (see `doc/integration.rst`) |
+| `make views-commit` | copies the LEF and the six Liberty views into `views/` |
+| `make check-views` | compares each Liberty view with flat timing of the final netlist |
+| `make production-march` | the production March C- on the final netlist through the ring, with and without faults and delays |
+| `make replay-compare` | the bench on the RTL, `synth.v` and `final.v` with port logs, compared |
+| `make power-corners` | func power and IR at the slow and fast corners, shift IR at all three |
+| `make signoff` | everything above that builds, the whole sign-off run and the project's own checks (hours, outside CI) |
+
+Stages depend on the content of their sources, not their dates, so a new checkout over a
+kept `build/` redoes only what changed.
 
 Build results go to `build/`, which is never committed.
 
@@ -119,5 +135,7 @@ Build results go to `build/`, which is never committed.
 - `doc/interface.rst`: every port and ring register, and the outcome wherever requests
   meet on one address or resource.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `doc/integration.rst`: what the chip must provide.
+- `doc/integration.rst`: what the chip must provide, the scan and ring sequences, the
+  supply taps and the hand-off views.
+- `views/`: the LEF abstract and the six Liberty timing views, written by `make views`.
 - `runs/`: the runs table and a record of each run that decided something.
