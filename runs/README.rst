@@ -50,6 +50,7 @@ both netlists), 18_mutant_survivors.rst (the four survivors simulated and proved
 19_planned_size.rst (cells and area by unit), 20_power_corners.rst (power, IR and tap
 currents at every corner), 21_views.rst (hand-off views from the sign-off parasitics),
 22_production_march.rst (production March C- on the final netlist),
+23_release.rst (the release run of the sign-off command: SIGNOFF PASS),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 23 are analyses and checks of run 12's layout, which none of them changed.
@@ -63,4 +64,5 @@ run  what ran                         result
 20   power and IR at three corners    worst 1.133% (shift, slow, VSS) against 1.6%
 21   views and flat timing            every arc within 5 ps (0.7 ps worst)
 22   production March on final.v      pass; 12 of 12 faults; slow and fast SDF pass
+23   sign-off, --release              SIGNOFF PASS, 31 passed
 ===  ===============================  ==================================================

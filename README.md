@@ -25,7 +25,33 @@ one handed off. One whole run of the sign-off command on it (run 14) gave **SIGN
 PASS**, and `make signoff` from a clean checkout of commit e9a569a (run 16) rebuilt it byte
 for byte and gave **SIGNOFF PASS** again, with every own check passing.
 
-Open: nothing of the sign-off; the known weaknesses below stay.
+Open: nothing of the sign-off. For release 1.0, the clean-checkout `make signoff` of the
+release commit and its tag are still to come, and the known weaknesses below stay.
+
+## Release 1.0
+
+The release commit is cb14d36. `signoff run signoff/barometer.toml --release` in the
+working folder, with the specification's limits beside it, gave **SIGNOFF PASS
+barometer: 31 passed; not applicable: frozen, levels, faults** on that commit (run 23,
+`runs/23_release.rst`), the die-area goal and the rebuilt check of the committed views
+included. The project's own checks and `make production-march` passed on the same layout
+(runs 22 and 23). `make signoff` from a clean clone of the release commit has not been run
+yet, so the commit is not tagged `v1.0`.
+
+The hand-off, written by `make views` into `build/barometer/views/` from the layout of
+run 12 (`doc/integration.rst`, Hand-off views, says what each was made from):
+
+| view | file | made from |
+|---|---|---|
+| layout | `barometer.gds` | the final database, with the kit's cells and SRAM macros merged in |
+| abstract | `barometer.lef` (also `views/`) | the final database; supply pins on TopMetal1, Metal1 to Metal5 blocked, TopMetal2 free |
+| netlist | `barometer.v`, `barometer_pg.v` | the final database, without and with supply pins |
+| parasitics | `barometer_{slow,typ,fast}.spef` | the sign-off command's extraction |
+| timing | `barometer_{func,shift}_{slow,typ,fast}.lib` (also `views/`) | each corner's SPEF and each mode's SDC, one session each |
+| constraints | `barometer_{func,shift}.sdc` | the constraints as the layout was timed |
+| production test | `tests/cases/production_march.txt` | the ring frames that `make production-march` sends |
+
+The known weaknesses that stay open are the last four in the list below.
 
 | target | limit | measured | run |
 |---|---|---|---|
