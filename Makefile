@@ -21,7 +21,7 @@ endef
 
 source = $(foreach file,$(1),$(shell $(call stamp_command,$(file))))
 
-.PHONY: all test test-model bench early signoff own-checks formal clean
+.PHONY: all test test-model bench unit early signoff own-checks formal clean
 
 all: place
 
@@ -36,6 +36,12 @@ test-model:
 # Run the bench alone
 bench:
 	signoff run $(CONFIG) --only design,bench -j $(JOBS) --out build/signoff/bench
+
+# Run the unit benches
+unit:
+	$(MAKE) -C tests/unit/infra
+	$(MAKE) -C tests/unit/test_core
+	$(MAKE) -C tests/unit/caches run
 
 # Prove the surviving mutants equal to the design under its own conditions
 formal:

@@ -136,6 +136,7 @@ ORFS's platform files under `$FLOW_HOME`.
 |---|---|
 | `make test` | the reference-model tests, then the sign-off command's lock, design, bench, coverage and mutant checks (the CI test command) |
 | `make model` | both Murphi models, about 3 minutes (outside CI) |
+| `make unit` | the unit benches of the ring, clock control, register file, engines, scheduler and caches, about 4 minutes |
 | `make formal` | the proofs of the four surviving mutants (SymbiYosys with yices), about 3 minutes |
 | `make place` | synthesis, floorplan, power grid, scan replacement, placement and placed timing of both modes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
