@@ -92,8 +92,10 @@ The known weaknesses that stay open are the last four in the list below.
 | committed LEF and Liberty views equal to the rebuilt ones | 1% | pass, 7 of 7 | run 23 (rebuilt) |
 | production March C- on the final netlist, 13 memories | pass; each injected fault reported | pass; 12 of 12 faults; slow and fast SDF runs pass | run 22, `make production-march` |
 
-Figures come from the layout of run 12 (`runs/12_eco_signoff.rst`), whose RTL is that of
-commit 982e66e. Run numbers name the records in `runs/`. Timing is the sign-off command's,
+Figures come from commit cb14d36 (the release run, run 23) and from the runs that the
+table names, which are records in `runs/`. All of them measure the layout of run 12
+(`runs/12_eco_signoff.rst`), whose RTL is that of commit 982e66e. Run 16 ran on commit
+e9a569a, and runs 17 to 22 on the sources that commits f53cb3b to 63895ab landed. Timing is the sign-off command's,
 with its own extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
 Power and IR figures rest on the kit's SRAM Liberty views, and the SRAMs' fast view is at
 -55 C where the corner is at -40 C.
