@@ -21,7 +21,7 @@ endef
 
 source = $(foreach file,$(1),$(shell $(call stamp_command,$(file))))
 
-.PHONY: all test test-model bench unit early signoff own-checks formal clean
+.PHONY: all test test-model bench unit early signoff own-checks formal trial-top trial-top-drc clean
 
 all: place
 
@@ -46,6 +46,15 @@ unit:
 # Prove the surviving mutants equal to the design under its own conditions
 formal:
 	$(MAKE) -C tests/formal run
+
+# Route the committed abstract in a trial top, and show its check failing on a
+# moved pin and on a cut net
+trial-top:
+	$(MAKE) -C tests/integration run check-fault BUILD=$(CURDIR)/build/trial_top
+
+# Run the kit's DRC on windows of the trial top across the block's edges
+trial-top-drc: trial-top build/barometer/views/barometer.gds
+	$(MAKE) -C tests/integration drc drc-fault BUILD=$(CURDIR)/build/trial_top
 
 # Judge constraints on the placed database
 early: build/barometer/3_place.odb

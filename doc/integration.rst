@@ -62,6 +62,19 @@ over the block on TopMetal2 only, and the chip's supply straps there must land o
 TopMetal1 supply pins through the taps given under Power. The GDS holds no metal or active density fill, so the chip's fill must cover the block
 as it covers the rest of the die.
 
+The obstruction on Metal1 to Metal5 reaches the outline around each pin, so the router
+joins every pin from outside the block. In the trial top of run 25 the wires met the
+south pins edge to edge and ran 0.04 um into the north pins and 0.16 um into the east
+pins, and the kit's DRC found no marker at the joins.
+
+The LEF carries no antenna areas, so a chip-level antenna check cannot judge the nets
+that cross the outline. The block's own antenna check counted its wiring only. Place an
+antenna diode (``sg13g2_antennanp``) beside each block input and beside each gate that a
+block output drives before global routing.
+
+The LEF gives ``clk``, ``ring_clk`` and ``scan_clk`` as signal pins. The Liberty views
+declare them as clocks, so read the views before building the chip's clock trees.
+
 Clocks
 ------
 
@@ -179,6 +192,12 @@ between the nets) are the supply pins. TopMetal2 belongs to the chip, and the ch
 each rail through six taps from its TopMetal2 straps down onto the block's TopMetal1,
 three along each long edge, at the stripe nearest one sixth, one half and five sixths of
 the width.
+
+The taps are the least that the block needs. A TopMetal2 strap grid that lands on every
+TopMetal1 stripe that it crosses, as ``add_pdn_connect`` builds it, feeds each rail at
+more points and can only lower the drop. The trial top of run 25 built such a grid, with
+6 um straps 75.6 um apart, and landed 756 via arrays on the 42 ``VDD`` stripes and 774 on
+the 43 ``VSS`` stripes.
 
 The block keeps its own static IR drop within 2% of the supply at 1.25 times each mode's
 peak current, measured from those taps. The chip's drop down to the taps comes on top of
@@ -411,8 +430,10 @@ cycles (258.2 us at 120 MHz) from the start command to done, set by engine 0 and
 What was not checked
 --------------------
 
-* The abstract has not been used in a chip-level router or grid run, and
-  ``barometer_pg.v`` has not been through LVS or simulation.
+* The abstract has been routed only in the trial top of run 25 (``make trial-top``): a
+  buffer on each of the 533 signal pins, a TopMetal2 grid, no timing, and the kit's DRC on
+  four windows across the edges rather than the whole die. ``barometer_pg.v`` has not
+  been through LVS or simulation.
 * The Liberty views have been read by OpenSTA and Yosys only. Their setup and hold arcs do
   not follow the slew at the pins.
 * The shift views hold no insertion delay for ``scan_clk`` and need the chip's shift

@@ -51,9 +51,10 @@ both netlists), 18_mutant_survivors.rst (the four survivors simulated and proved
 currents at every corner), 21_views.rst (hand-off views from the sign-off parasitics),
 22_production_march.rst (production March C- on the final netlist),
 23_release.rst (the release run of the sign-off command: SIGNOFF PASS),
+25_trial_top.rst (the abstract routed in a chip-style top),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
-Runs 17 to 23 are analyses and checks of run 12's layout, which none of them changed.
+Runs 17 to 25 are analyses and checks of run 12's layout, which none of them changed.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -65,4 +66,5 @@ run  what ran                         result
 21   views and flat timing            every arc within 5 ps (0.7 ps worst)
 22   production March on final.v      pass; 12 of 12 faults; slow and fast SDF pass
 23   sign-off, --release              SIGNOFF PASS, 31 passed
+25   abstract in a trial top          0 violations, 533 of 533 pins, windows DRC clean
 ===  ===============================  ==================================================

@@ -1,0 +1,7 @@
+// Barometer trial top
+
+module trial_top ();
+
+  barometer u_barometer ();
+
+endmodule

@@ -51,7 +51,7 @@ run 12 (`doc/integration.rst`, Hand-off views, says what each was made from):
 | constraints | `barometer_{func,shift}.sdc` | the constraints as the layout was timed |
 | production test | `tests/cases/production_march.txt` | the ring frames that `make production-march` sends |
 
-The known weaknesses that stay open are the last four in the list below.
+The known weaknesses that stay open are the last six in the list below.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -90,12 +90,14 @@ The known weaknesses that stay open are the last four in the list below.
 | DRC (kit deck) | clean | pass | run 23 (drc) |
 | hand-off views: timing views against flat timing | 5 ps | 0.7 ps worst, every arc | run 21, `make check-views` |
 | committed LEF and Liberty views equal to the rebuilt ones | 1% | pass, 7 of 7 | run 23 (rebuilt) |
+| abstract routed in a trial top, every signal pin | no violation or open | 0 violations, 533 of 533 pins, grid on all 85 supply pins | run 25, `make trial-top` |
 | production March C- on the final netlist, 13 memories | pass; each injected fault reported | pass; 12 of 12 faults; slow and fast SDF runs pass | run 22, `make production-march` |
 
 Figures come from commit cb14d36 (the release run, run 23) and from the runs that the
 table names, which are records in `runs/`. All of them measure the layout of run 12
 (`runs/12_eco_signoff.rst`), whose RTL is that of commit 982e66e. Run 16 ran on commit
-e9a569a, and runs 17 to 22 on the sources that commits f53cb3b to 63895ab landed. Timing is the sign-off command's,
+e9a569a, runs 17 to 22 on the sources that commits f53cb3b to 63895ab landed, and run 25
+on the commit that added the trial top. Timing is the sign-off command's,
 with its own extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
 Power and IR figures rest on the kit's SRAM Liberty views, and the SRAMs' fast view is at
 -55 C where the corner is at -40 C.
@@ -125,6 +127,12 @@ Known weaknesses, and what became of the earlier ones:
 - The production March runs with injected faults are two-state (Verilator, cell models
   from the Liberty), because the bench's fault models do not compile in Icarus. The
   delay-annotated runs check no setup or hold and leave wire delays out (run 22).
+- The LEF abstract carries no antenna areas, so a chip's antenna check cannot judge the
+  nets that cross the outline. The integration notes ask the chip for a diode beside
+  each block input and each gate that a block output drives (run 25).
+- The abstract's obstruction reaches the outline around each pin, so a router joins the
+  south pins edge to edge only. The trial top's joins were clean in the kit's DRC, but a
+  tool that needs an overlap would read them as open (run 25).
 
 ## Using the repository
 
@@ -149,6 +157,8 @@ ORFS's platform files under `$FLOW_HOME`.
 | `make check-views` | compares each Liberty view with flat timing of the final netlist |
 | `make production-march` | the production March C- on the final netlist through the ring, with and without faults and delays |
 | `make replay-compare` | the bench on the RTL, `synth.v` and `final.v` with port logs, compared |
+| `make trial-top` | routes the committed abstract in a chip-style top with a TopMetal2 grid and checks every pin, about 3 minutes |
+| `make trial-top-drc` | the kit's DRC on four windows of that top across the block's edges, about 5 minutes |
 | `make power-corners` | func power and IR at the slow and fast corners, shift IR at all three |
 | `make signoff` | everything above that builds, the whole sign-off run and the project's own checks (hours, outside CI) |
 
