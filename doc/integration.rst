@@ -72,6 +72,19 @@ that cross the outline. The block's own antenna check counted its wiring only. P
 antenna diode (``sg13g2_antennanp``) beside each block input and beside each gate that a
 block output drives before global routing.
 
+Inside the block, the kit's antenna deck and the sign-off antenna check pass every net. A
+stricter reading of the kit's deck, in which a gate counts as protected at a metal level
+only where a contacted diffusion of more than 0.16 um2 (a driver's output, or a diode)
+joins its net by that level, flags five gates (``make antenna-strict``,
+run 24): four gates inside SRAM macros, at (211.7, 1185.5) and (223.0, 1202.3) in
+``u_icache_data0``, (617.0, 1202.3) in ``u_icache_tag0`` and (1940.1, 1202.3) in
+``u_dcache_data0``, and one in a register-file flop at (1184.5, 644.0), beside its clock
+pin, with cumulative ratios of 200.7 to 254.9 against the limit of 200. The nets were not
+traced. The kit's deck takes a net's protection from the whole metal stack, so
+it counts these gates as protected by a diffusion that joins their nets only on a higher
+metal than the wiring that breaks the ratio. A chip-level antenna run of the stricter kind
+will list these gates as well.
+
 The LEF gives ``clk``, ``ring_clk`` and ``scan_clk`` as signal pins. The Liberty views
 declare them as clocks, so read the views before building the chip's clock trees.
 
@@ -432,8 +445,12 @@ What was not checked
 
 * The abstract has been routed only in the trial top of run 25 (``make trial-top``): a
   buffer on each of the 533 signal pins, a TopMetal2 grid, no timing, and the kit's DRC on
-  four windows across the edges rather than the whole die. ``barometer_pg.v`` has not
-  been through LVS or simulation.
+  four windows across the edges rather than the whole die.
+* ``barometer_pg.v`` has not been through LVS or simulation. ``make check-pg`` holds it to
+  ``barometer.v``, the netlist that LVS and the gate-level simulations read: the same ports
+  apart from ``VDD`` and ``VSS``, the same 185,923 instances with the same signal
+  connections, and each of the 371,857 supply pins that the cells' and macros' LEFs declare
+  on its rail (run 24).
 * The Liberty views have been read by OpenSTA and Yosys only. Their setup and hold arcs do
   not follow the slew at the pins.
 * The shift views hold no insertion delay for ``scan_clk`` and need the chip's shift

@@ -13,7 +13,7 @@ BACKEND = FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(REPORTS) BUIL
 # Worst setup slack at global route that still goes on to detailed routing
 GLOBAL_WNS_LIMIT ?= -0.3
 
-.PHONY: cts route gds views views-commit check-views check-views-fault power-corners check-skew check-scan check-holdshare check-utilization check-ir-shift sim-reset sim-scan
+.PHONY: cts route gds views views-commit check-views check-views-fault check-pg check-pg-fault antenna-strict power-corners check-skew check-scan check-holdshare check-utilization check-ir-shift sim-reset sim-scan
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
@@ -161,6 +161,27 @@ check-views-fault: $(VIEWS)/barometer_func_slow.lib tests/faults/views_damaged_a
 	python3 tests/faults/views_damaged_arc.py $< $(VIEWS)/faults/barometer_func_slow.lib
 	$(VIEW_LOG) ! python3 scripts/check_views.py $(VIEWS) --modes func --corners slow --view $(VIEWS)/faults/barometer_func_slow.lib 2>&1 | tee $(VIEWS)/logs/check_views_fault.log
 	grep -q "FAIL func slow: core_d_rdata\[0\] output rise" $(VIEWS)/logs/check_views_fault.log
+
+# Hold the netlist with supply pins to the netlist that LVS reads
+PG_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+check-pg: $(VIEWS)/barometer_pg.v $(VIEWS)/barometer.v
+	$(VIEW_LOG) python3 scripts/check_pg_netlist.py $^ --lef $(PG_LEFS) 2>&1 | tee $(VIEWS)/logs/check_pg.log
+
+# Show the check failing on a rail swapped, a supply pin left open and a signal moved
+check-pg-fault: $(VIEWS)/barometer_pg.v $(VIEWS)/barometer.v tests/faults/pg_netlist_faults.py
+	mkdir -p $(VIEWS)/faults
+	$(VIEW_LOG) for fault in rail unpowered signal; do \
+	  python3 tests/faults/pg_netlist_faults.py $$fault $< $(VIEWS)/faults/barometer_pg_$$fault.v || exit 1; \
+	  ! python3 scripts/check_pg_netlist.py $(VIEWS)/faults/barometer_pg_$$fault.v $(VIEWS)/barometer.v --lef $(PG_LEFS) || exit 1; \
+	done 2>&1 | tee $(VIEWS)/logs/check_pg_fault.log
+	grep -q "FAIL u_dcache_data0.u_macro: supply pin VDDARRAY! on VSS, expected VDD" $(VIEWS)/logs/check_pg_fault.log
+	grep -q "supply pin VDD unconnected" $(VIEWS)/logs/check_pg_fault.log
+	grep -q "signal connections differ" $(VIEWS)/logs/check_pg_fault.log
+
+# Strict antenna reading of the GDS, outside the sign-off (about 19 minutes at 8 threads)
+antenna-strict: $(BUILD_DIR)/final.gds flow/antenna_strict.sh scripts/antenna_strict.py
+	$(STAGE_LOG) flow/antenna_strict.sh $< barometer $(REPORTS)/antenna_strict 2>&1 | tee $(BUILD_DIR)/logs/antenna_strict.log
 
 # Analyse power and drop at the slow and fast corners
 # Func mode runs the sign-off command's power and ir checks at each corner,

@@ -22,6 +22,7 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
 12   RTL     2176 x 1360  routed  -0.83     -84.82    -0.02   0         0 (d)    (f)
 12   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (g)      922,572
 16   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (h)      922,572
+24   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (i)      922,572
 ===  ======  ===========  ======  ========  ========  ======  ========  =======  ===========
 
 (a) measured after the repair_timing trial on that database.
@@ -37,6 +38,9 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
     final layout over both modes and all corners.
 (h) run 16 rebuilt run 12's layout from a clean checkout with ``make signoff``, byte for
     byte, and its sign-off run gave run 12's figures and SIGNOFF PASS.
+(i) run 24 rebuilt the same layout with ``make signoff`` from a clean clone of the release
+    commit, byte for byte with a rebuild in the working folder, and both sign-off runs
+    gave SIGNOFF PASS.
 
 Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place.rst,
 04_outline_and_repair.rst, 05_scan_enable_tree.rst, 06_place.rst, 07_port_buffers.rst,
@@ -51,10 +55,13 @@ both netlists), 18_mutant_survivors.rst (the four survivors simulated and proved
 currents at every corner), 21_views.rst (hand-off views from the sign-off parasitics),
 22_production_march.rst (production March C- on the final netlist),
 23_release.rst (the release run of the sign-off command: SIGNOFF PASS),
+24_clean_release_signoff.rst (``make signoff`` from a clean clone of the release commit:
+SIGNOFF PASS, 3 h 12 min; the netlist check with supply pins and the strict antenna reading),
 25_trial_top.rst (the abstract routed in a chip-style top),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
-Runs 17 to 25 are analyses and checks of run 12's layout, which none of them changed.
+Runs 17 to 25 are analyses, checks and rebuilds of run 12's layout, which none of them
+changed.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -66,5 +73,7 @@ run  what ran                         result
 21   views and flat timing            every arc within 5 ps (0.7 ps worst)
 22   production March on final.v      pass; 12 of 12 faults; slow and fast SDF pass
 23   sign-off, --release              SIGNOFF PASS, 31 passed
+24   make signoff, clean clone        SIGNOFF PASS, 30 passed; byte-identical layout
+24   strict antenna reading           5 gates over 200 (200.7 to 254.9), a listed miss
 25   abstract in a trial top          0 violations, 533 of 533 pins, windows DRC clean
 ===  ===============================  ==================================================

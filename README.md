@@ -23,10 +23,12 @@ goal of the specification's limits). Run 12 took the frozen RTL to a routed GDS 
 rounds of a timing ECO on the sign-off command's own parasitics, and that layout is the
 one handed off. One whole run of the sign-off command on it (run 14) gave **SIGNOFF
 PASS**, and `make signoff` from a clean checkout of commit e9a569a (run 16) rebuilt it byte
-for byte and gave **SIGNOFF PASS** again, with every own check passing.
+for byte and gave **SIGNOFF PASS** again, with every own check passing. Release 1.0 is
+commit cb14d36, tagged `v1.0`: its release run (run 23) and a `make signoff` from a clean
+clone of it (run 24) both gave **SIGNOFF PASS**.
 
-Open: nothing of the sign-off. For release 1.0, the clean-checkout `make signoff` of the
-release commit and its tag are still to come, and the known weaknesses below stay.
+Open: nothing of the sign-off. The known weaknesses below stay open, among them five gates
+that a stricter reading of the kit's antenna deck flags (run 24).
 
 ## Release 1.0
 
@@ -35,8 +37,15 @@ working folder, with the specification's limits beside it, gave **SIGNOFF PASS
 barometer: 31 passed; not applicable: frozen, levels, faults** on that commit (run 23,
 `runs/23_release.rst`), the die-area goal and the rebuilt check of the committed views
 included. The project's own checks and `make production-march` passed on the same layout
-(runs 22 and 23). `make signoff` from a clean clone of the release commit has not been run
-yet, so the commit is not tagged `v1.0`.
+(runs 22 and 23). `make signoff` from a clean clone of the release commit, with an empty
+`HOME` and 8 threads, ran end to end in 3 h 12 min and gave **SIGNOFF PASS barometer: 30
+passed; not applicable: lock, frozen, levels, faults**, the lock check not being
+applicable outside the working folder; every own check and the production March passed
+(run 24, `runs/24_clean_release_signoff.rst`). Its layout, netlists and views are
+byte-identical to a rebuild in the working folder, whose sign-off run passed the lock check
+too, its GDS equal apart from dates; its LEF and Liberty views are byte-identical to the
+committed ones, and its layout picture to the one above. The release commit is tagged
+`v1.0`.
 
 The hand-off, written by `make views` into `build/barometer/views/` from the layout of
 run 12 (`doc/integration.rst`, Hand-off views, says what each was made from):
@@ -51,7 +60,7 @@ run 12 (`doc/integration.rst`, Hand-off views, says what each was made from):
 | constraints | `barometer_{func,shift}.sdc` | the constraints as the layout was timed |
 | production test | `tests/cases/production_march.txt` | the ring frames that `make production-march` sends |
 
-The known weaknesses that stay open are the last six in the list below.
+The known weaknesses that stay open are the last seven in the list below.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -92,12 +101,16 @@ The known weaknesses that stay open are the last six in the list below.
 | committed LEF and Liberty views equal to the rebuilt ones | 1% | pass, 7 of 7 | run 23 (rebuilt) |
 | abstract routed in a trial top, every signal pin | no violation or open | 0 violations, 533 of 533 pins, grid on all 85 supply pins | run 25, `make trial-top` |
 | production March C- on the final netlist, 13 memories | pass; each injected fault reported | pass; 12 of 12 faults; slow and fast SDF runs pass | run 22, `make production-march` |
+| `make signoff` from a clean clone of the release commit | SIGNOFF PASS | SIGNOFF PASS, 3 h 12 min; layout byte-identical | run 24 |
+| netlist with supply pins against the netlist that LVS reads | equal, every supply pin on its rail | equal; 371,857 supply pins on their rails | run 24, `make check-pg` |
+| antennas, stricter reading of the kit's deck (not a sign-off check) | no gate over 200 | **miss**: 5 gates, 200.7 to 254.9 | run 24, `make antenna-strict` |
 
 Figures come from commit cb14d36 (the release run, run 23) and from the runs that the
 table names, which are records in `runs/`. All of them measure the layout of run 12
 (`runs/12_eco_signoff.rst`), whose RTL is that of commit 982e66e. Run 16 ran on commit
 e9a569a, runs 17 to 22 on the sources that commits f53cb3b to 63895ab landed, and run 25
-on the commit that added the trial top. Timing is the sign-off command's,
+on the commit that added the trial top, and run 24 on the release commit cb14d36 (the
+clean clone) and on commit 433e9c6 (the working folder). Timing is the sign-off command's,
 with its own extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
 Power and IR figures rest on the kit's SRAM Liberty views, and the SRAMs' fast view is at
 -55 C where the corner is at -40 C.
@@ -133,6 +146,12 @@ Known weaknesses, and what became of the earlier ones:
 - The abstract's obstruction reaches the outline around each pin, so a router joins the
   south pins edge to edge only. The trial top's joins were clean in the kit's DRC, but a
   tool that needs an overlap would read them as open (run 25).
+- A stricter reading of the kit's antenna deck, in which a gate counts as protected at a
+  metal level only where a diffusion joins its net by that level, flags five gates with
+  cumulative ratios of 200.7 to 254.9 against 200: four gates inside SRAM macros and one
+  beside the clock pin of a register-file flop. The kit's deck and the sign-off antenna
+  check pass them, and their nets were not traced (run 24, `make antenna-strict`, a listed
+  miss).
 
 ## Using the repository
 
@@ -155,6 +174,8 @@ ORFS's platform files under `$FLOW_HOME`.
 | `make views` | every hand-off view in `build/barometer/views/` (see `doc/integration.rst`) |
 | `make views-commit` | copies the LEF and the six Liberty views into `views/` |
 | `make check-views` | compares each Liberty view with flat timing of the final netlist |
+| `make check-pg` | holds the netlist with supply pins to the final netlist (also `make check-pg-fault`) |
+| `make antenna-strict` | the kit's antenna deck in a stricter reading on the final GDS, about 19 minutes (fails: see the known weaknesses) |
 | `make production-march` | the production March C- on the final netlist through the ring, with and without faults and delays |
 | `make replay-compare` | the bench on the RTL, `synth.v` and `final.v` with port logs, compared |
 | `make trial-top` | routes the committed abstract in a chip-style top with a TopMetal2 grid and checks every pin, about 3 minutes |
