@@ -76,11 +76,12 @@ Inside the block, the kit's antenna deck and the sign-off antenna check pass eve
 stricter reading of the kit's deck, in which a gate counts as protected at a metal level
 only where a contacted diffusion of more than 0.16 um2 (a driver's output, or a diode)
 joins its net by that level, flags five gates (``make antenna-strict``,
-run 24): four gates inside SRAM macros, at (211.7, 1185.5) and (223.0, 1202.3) in
-``u_icache_data0``, (617.0, 1202.3) in ``u_icache_tag0`` and (1940.1, 1202.3) in
-``u_dcache_data0``, and one in a register-file flop at (1184.5, 644.0), beside its clock
-pin, with cumulative ratios of 200.7 to 254.9 against the limit of 200. The nets were not
-traced. The kit's deck takes a net's protection from the whole metal stack, so
+run 24): the address inputs ``A_ADDR[1]`` and ``A_ADDR[5]`` of ``u_icache_data0``,
+``A_ADDR[7]`` of ``u_icache_tag0`` and ``A_ADDR[7]`` of ``u_dcache_data0``, each at a gate
+inside the macro, and one gate in a register-file flop at (1184.5, 644.0), beside its
+clock pin, with cumulative ratios of 200.7 to 254.9 against the limit of 200. The same
+deck passes the kit's macro GDS alone, so the block's wiring on those pins breaks the
+ratio. The kit's deck takes a net's protection from the whole metal stack, so
 it counts these gates as protected by a diffusion that joins their nets only on a higher
 metal than the wiring that breaks the ratio. A chip-level antenna run of the stricter kind
 will list these gates as well.

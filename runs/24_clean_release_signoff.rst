@@ -178,10 +178,24 @@ build, which is byte-identical to the clean clone's:
   1940.0, 1201.2 and 1203.3  ``u_dcache_data0``  241.1        Metal3 to TopMetal2
   =========================  ==================  ===========  ================================
 
-  Four lie inside SRAM macros, 26 to 46 um above their pin edge. The fifth lies in the
-  register-file flop ``u_register_file0.g_row[22].stored[30]``, 0.1 um from its clock
-  pin, which the gated clock ``clknet_3_7_0_u_register_file0.g_row[22].u_clock_gate.gated_clk``
-  drives. None of the five nets was traced through the layout, so whether the macro gates
-  sit on nets that the block routes, and which, is not known. The kit's deck and the
-  sign-off antenna check pass all five. This is an open weakness of release 1.0: a later
-  layout can put a diode on each of these nets once they are traced.
+  Four lie inside SRAM macros, 26 to 46 um above their pin edge. The same deck on the
+  kit's GDS of the 512x32 and 256x16 macros alone flags nothing, so it is the block's
+  wiring on the macros' pins that breaks the ratio. ``scripts/trace_macro_gate.py``
+  extracts the macro's GDS from GatPoly to Metal5 with KLayout and finds the LEF pins on
+  each flagged gate's net. All four are address pins, each on a net of one driver and the
+  macro, with the driver 80 to 130 um south of the pin edge:
+
+  ==================  ===========  ================================  =====================
+  macro               pin          net                               driver
+  ==================  ===========  ================================  =====================
+  ``u_icache_data0``  A_ADDR[1]    ``net30234``                      ``sg13g2_buf_4``
+  ``u_icache_data0``  A_ADDR[5]    ``net28896``                      ``sg13g2_buf_4``
+  ``u_icache_tag0``   A_ADDR[7]    ``icache_tag0_macro_address[7]``  ``sg13g2_nand2b_2``
+  ``u_dcache_data0``  A_ADDR[7]    ``net22367``                      ``sg13g2_buf_2``
+  ==================  ===========  ================================  =====================
+
+  The fifth lies in the register-file flop ``u_register_file0.g_row[22].stored[30]``,
+  0.1 um from its clock pin; its net was not traced. The kit's deck and the sign-off
+  antenna check pass all five. This is an open weakness of release 1.0: a later layout
+  can put a diode beside each of these gates, or route the nets so that the driver joins
+  them low.

@@ -1,0 +1,74 @@
+# Trace a gate inside a macro's GDS to the macro's LEF pins
+#
+# usage: trace_macro_gate.py GDS TOPCELL LEF X,Y [X,Y ...]
+# X,Y are in the macro's own coordinates (the block's minus the macro's
+# origin, for a macro placed R0). Extracts the GDS's nets from GatPoly to
+# Metal5 with KLayout and prints the LEF pins whose shapes the gate's net
+# touches. Run it with a Python that has the klayout module ($PYTHON_EXE).
+
+import sys
+
+import klayout.db as db
+
+LAYERS = [("GatPoly", 5), ("Cont", 6), ("Metal1", 8), ("Via1", 19), ("Metal2", 10), ("Via2", 29),
+          ("Metal3", 30), ("Via3", 49), ("Metal4", 50), ("Via4", 66), ("Metal5", 67)]
+
+
+def lef_pins(path):
+    pins, pin, layer = {}, None, None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "PIN":
+            pin = words[1]
+        elif words[0] == "LAYER" and pin:
+            layer = words[1]
+        elif words[0] == "RECT" and pin:
+            pins.setdefault(pin, []).append((layer, [float(v) for v in words[1:5]]))
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+    return pins
+
+
+def main():
+    gds, top, lef = sys.argv[1:4]
+    points = [tuple(float(v) for v in arg.split(",")) for arg in sys.argv[4:]]
+    if not points:
+        sys.exit("trace_macro_gate: no point given")
+    layout = db.Layout()
+    layout.read(gds)
+    cell = layout.cell(top)
+    if cell is None:
+        sys.exit(f"trace_macro_gate: {gds} has no cell {top}")
+    l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, cell, []))
+    layers = {name: l2n.make_layer(layout.layer(number, 0), name) for name, number in LAYERS}
+    names = [name for name, _ in LAYERS]
+    for name in names:
+        l2n.connect(layers[name])
+    for lower, upper in zip(names, names[1:]):
+        l2n.connect(layers[lower], layers[upper])
+    l2n.extract_netlist()
+    pins = lef_pins(lef)
+    status = 0
+    for x, y in points:
+        net = l2n.probe_net(layers["GatPoly"], db.DPoint(x, y))
+        if net is None:
+            print(f"trace_macro_gate: FAIL no GatPoly net at ({x}, {y})")
+            status = 1
+            continue
+        hits = set()
+        for pin, rects in pins.items():
+            for layer, (x1, y1, x2, y2) in rects:
+                if layer not in layers:
+                    continue
+                box = db.Region(db.DBox(x1, y1, x2, y2).to_itype(layout.dbu))
+                if not (l2n.shapes_of_net(net, layers[layer], True) & box).is_empty():
+                    hits.add(pin)
+        if not hits:
+            status = 1
+        print(f"trace_macro_gate: gate at ({x}, {y}): pins {', '.join(sorted(hits)) or 'none (FAIL)'}")
+    sys.exit(status)
+
+
+main()
