@@ -78,8 +78,8 @@ only where a contacted diffusion of more than 0.16 um2 (a driver's output, or a 
 joins its net by that level, flags five gates (``make antenna-strict``,
 run 24): the address inputs ``A_ADDR[1]`` and ``A_ADDR[5]`` of ``u_icache_data0``,
 ``A_ADDR[7]`` of ``u_icache_tag0`` and ``A_ADDR[7]`` of ``u_dcache_data0``, each at a gate
-inside the macro, and one gate in a register-file flop at (1184.5, 644.0), beside its
-clock pin, with cumulative ratios of 200.7 to 254.9 against the limit of 200. The same
+inside the macro, and the clock input of the register-file flop at (1184.5, 644.0), a
+leaf of the gated clock tree, with cumulative ratios of 200.7 to 254.9 against the limit of 200. The same
 deck passes the kit's macro GDS alone, so the block's wiring on those pins breaks the
 ratio. The kit's deck takes a net's protection from the whole metal stack, so
 it counts these gates as protected by a diffusion that joins their nets only on a higher

@@ -181,8 +181,9 @@ build, which is byte-identical to the clean clone's:
   Four lie inside SRAM macros, 26 to 46 um above their pin edge. The same deck on the
   kit's GDS of the 512x32 and 256x16 macros alone flags nothing, so it is the block's
   wiring on the macros' pins that breaks the ratio. ``scripts/trace_macro_gate.py``
-  extracts the macro's GDS from GatPoly to Metal5 with KLayout and finds the LEF pins on
-  each flagged gate's net. All four are address pins, each on a net of one driver and the
+  extracts a macro's or a cell's GDS from GatPoly to Metal5 with KLayout and finds the
+  LEF pins on each flagged gate's net (run with ``$PYTHON_EXE``, in each macro's own
+  coordinates; it fails where a point lies on no gate). All four are address pins, each on a net of one driver and the
   macro, with the driver 80 to 130 um south of the pin edge:
 
   ==================  ===========  ================================  =====================
@@ -194,8 +195,9 @@ build, which is byte-identical to the clean clone's:
   ``u_dcache_data0``  A_ADDR[7]    ``net22367``                      ``sg13g2_buf_2``
   ==================  ===========  ================================  =====================
 
-  The fifth lies in the register-file flop ``u_register_file0.g_row[22].stored[30]``,
-  0.1 um from its clock pin; its net was not traced. The kit's deck and the sign-off
+  The fifth is the clock input ``CLK`` of the register-file flop
+  ``u_register_file0.g_row[22].stored[30]`` (the same script on the kit's cell GDS), on
+  a leaf of the gated clock tree: ``sg13g2_buf_8`` driving four flops. The kit's deck and the sign-off
   antenna check pass all five. This is an open weakness of release 1.0: a later layout
   can put a diode beside each of these gates, or route the nets so that the driver joins
   them low.

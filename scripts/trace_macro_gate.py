@@ -14,11 +14,18 @@ LAYERS = [("GatPoly", 5), ("Cont", 6), ("Metal1", 8), ("Via1", 19), ("Metal2", 1
           ("Metal3", 30), ("Via3", 49), ("Metal4", 50), ("Via4", 66), ("Metal5", 67)]
 
 
-def lef_pins(path):
-    pins, pin, layer = {}, None, None
+def lef_pins(path, macro):
+    """The pin shapes of one MACRO of a LEF."""
+    pins, pin, layer, inside = {}, None, None, False
     for line in open(path):
         words = line.split()
         if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+        elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+            inside = False
+        if not inside:
             continue
         if words[0] == "PIN":
             pin = words[1]
@@ -49,7 +56,9 @@ def main():
     for lower, upper in zip(names, names[1:]):
         l2n.connect(layers[lower], layers[upper])
     l2n.extract_netlist()
-    pins = lef_pins(lef)
+    pins = lef_pins(lef, top)
+    if not pins:
+        sys.exit(f"trace_macro_gate: {lef} has no pins of {top}")
     status = 0
     for x, y in points:
         net = l2n.probe_net(layers["GatPoly"], db.DPoint(x, y))
