@@ -13,7 +13,7 @@ BACKEND = FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(REPORTS) BUIL
 # Worst setup slack at global route that still goes on to detailed routing
 GLOBAL_WNS_LIMIT ?= -0.3
 
-.PHONY: cts route gds views views-commit check-views check-views-fault check-pg check-pg-fault antenna-strict power-corners check-skew check-scan check-holdshare check-utilization check-ir-shift sim-reset sim-scan
+.PHONY: cts route gds views views-commit check-views check-views-fault check-pg check-pg-fault antenna-strict antenna-trial power-corners check-skew check-scan check-holdshare check-utilization check-ir-shift sim-reset sim-scan
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
@@ -182,6 +182,16 @@ check-pg-fault: $(VIEWS)/barometer_pg.v $(VIEWS)/barometer.v tests/faults/pg_net
 # Strict antenna reading of the GDS, outside the sign-off (about 19 minutes at 8 threads)
 antenna-strict: $(BUILD_DIR)/final.gds flow/antenna_strict.sh scripts/antenna_strict.py
 	$(STAGE_LOG) flow/antenna_strict.sh $< barometer $(REPORTS)/antenna_strict 2>&1 | tee $(BUILD_DIR)/logs/antenna_strict.log
+
+# Trial, outside the flow: a diode beside each gate that the strict reading
+# flags, then the strict reading and the sign-off command's layout checks on it
+TRIAL_DIR = build/antenna_trial
+antenna-trial: $(BUILD_DIR)/final.odb flow/antenna_trial.tcl flow/antenna_strict.sh scripts/antenna_strict.py
+	mkdir -p $(TRIAL_DIR)
+	set -o pipefail; TRIAL_DIR=$(TRIAL_DIR) INPUT_DB=$< FUNC_SDC=$(FUNC_SDC) $(OPENROAD) flow/antenna_trial.tcl 2>&1 | tee $(TRIAL_DIR)/trial.log
+	set -o pipefail; $(PYTHON_EXE) scripts/stream_gds.py $(TRIAL_DIR)/final.def $(TRIAL_DIR)/final.gds --macros $(MACROS) 2>&1 | tee $(TRIAL_DIR)/gds.log
+	set -o pipefail; signoff run $(CONFIG) --only antenna,routing,electrical,slack -D layout=$(TRIAL_DIR)/final -j $(JOBS) --out build/signoff/antenna_trial 2>&1 | tee $(TRIAL_DIR)/signoff.log
+	set -o pipefail; flow/antenna_strict.sh $(TRIAL_DIR)/final.gds barometer $(TRIAL_DIR)/antenna_strict 2>&1 | tee $(TRIAL_DIR)/antenna_strict.log
 
 # Analyse power and drop at the slow and fast corners
 # Func mode runs the sign-off command's power and ir checks at each corner,

@@ -58,10 +58,11 @@ currents at every corner), 21_views.rst (hand-off views from the sign-off parasi
 24_clean_release_signoff.rst (``make signoff`` from a clean clone of the release commit:
 SIGNOFF PASS, 3 h 12 min; the netlist check with supply pins and the strict antenna reading),
 25_trial_top.rst (the abstract routed in a chip-style top),
+26_antenna_trial.rst (diodes on the five gates of the strict antenna reading, on a copy),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
-Runs 17 to 25 are analyses, checks and rebuilds of run 12's layout, which none of them
-changed.
+Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
+changed; run 26 changed a copy.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -76,4 +77,5 @@ run  what ran                         result
 24   make signoff, clean clone        SIGNOFF PASS, 30 passed; byte-identical layout
 24   strict antenna reading           5 gates over 200 (200.7 to 254.9), a listed miss
 25   abstract in a trial top          0 violations, 533 of 533 pins, windows DRC clean
+26   five diodes, on a copy           strict antenna reading clean; slack within 0.5 ps
 ===  ===============================  ==================================================

@@ -110,7 +110,9 @@ table names, which are records in `runs/`. All of them measure the layout of run
 (`runs/12_eco_signoff.rst`), whose RTL is that of commit 982e66e. Run 16 ran on commit
 e9a569a, runs 17 to 22 on the sources that commits f53cb3b to 63895ab landed, and run 25
 on the commit that added the trial top, and run 24 on the release commit cb14d36 (the
-clean clone) and on commit 433e9c6 (the working folder). Timing is the sign-off command's,
+clean clone) and on commit 433e9c6 (the working folder). Run 26, on the commit that added
+the antenna trial, measures a copy of run 12's layout with five diodes added. Timing is the
+sign-off command's,
 with its own extraction, propagated clocks, 5% derate and 0.25 ns setup uncertainty.
 Power and IR figures rest on the kit's SRAM Liberty views, and the SRAMs' fast view is at
 -55 C where the corner is at -40 C.
@@ -149,8 +151,11 @@ Known weaknesses, and what became of the earlier ones:
 - A stricter reading of the kit's antenna deck, in which a gate counts as protected at a
   metal level only where a diffusion joins its net by that level, flags five gates with
   cumulative ratios of 200.7 to 254.9 against 200: four SRAM address inputs, at gates
-  inside the macros, and the clock input of one register-file flop. The kit's deck and the sign-off antenna check pass them (run 24,
-  `make antenna-strict`, a listed miss).
+  inside the macros, and the clock input of one register-file flop. The kit's deck and
+  the sign-off antenna check pass them (run 24, `make antenna-strict`, a listed miss). A
+  trial outside the flow put a diode beside each of the five sink pins and rerouted their
+  nets: the strict reading then found no marker, and no slack moved by more than 0.5 ps
+  (run 26, `make antenna-trial`). Release 1.0 keeps the layout without them.
 
 ## Using the repository
 
@@ -174,6 +179,7 @@ ORFS's platform files under `$FLOW_HOME`.
 | `make views-commit` | copies the LEF and the six Liberty views into `views/` |
 | `make check-views` | compares each Liberty view with flat timing of the final netlist |
 | `make check-pg` | holds the netlist with supply pins to the final netlist (also `make check-pg-fault`) |
+| `make antenna-trial` | a copy of the final layout with a diode beside each gate that the strict reading flags, judged by that reading and the sign-off command's layout checks, about 26 minutes |
 | `make antenna-strict` | the kit's antenna deck in a stricter reading on the final GDS, about 19 minutes (fails: see the known weaknesses) |
 | `make production-march` | the production March C- on the final netlist through the ring, with and without faults and delays |
 | `make replay-compare` | the bench on the RTL, `synth.v` and `final.v` with port logs, compared |
