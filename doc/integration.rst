@@ -85,8 +85,8 @@ ratio. The kit's deck takes a net's protection from the whole metal stack, so
 it counts these gates as protected by a diffusion that joins their nets only on a higher
 metal than the wiring that breaks the ratio. A chip-level antenna run of the stricter kind
 will list these gates as well. On a copy of the layout, a diode beside each of the five
-sink pins cleared the stricter reading without moving timing by more than 0.5 ps (run 26);
-the hand-off layout does not have them.
+sink pins cleared the stricter reading without moving timing by more than 0.5 ps, and that
+copy passed the whole sign-off (run 26); the hand-off layout does not have them.
 
 The LEF gives ``clk``, ``ring_clk`` and ``scan_clk`` as signal pins. The Liberty views
 declare them as clocks, so read the views before building the chip's clock trees.

@@ -47,9 +47,53 @@ The target exited with status 0 after 1,564 s.
       antenna_strict: read .../build/antenna_trial/antenna_strict/antenna_strict.lyrdb: 31 rules, 0 markers
       antenna_strict: PASS no gate over the limit
 
-The other checks of the sign-off command (drc, lvs, gatesim and the rest) were not part of
-this target.
+After the target, one whole run of the sign-off command on the trial layout, in the working
+folder with the specification's limits beside it, 8 threads, 2,666 s::
+
+    signoff run signoff/barometer.toml -D layout=build/antenna_trial/final -j 8 --out build/signoff/antenna_trial_full
+
+    signoff 1.6d: barometer (block, ihp-sg13g2); logs in build/signoff/antenna_trial_full
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  placement    3 of 3 items passed, 36 s
+    PASS  bench        17 of 17 items passed, 62 s
+    PASS  antenna      1 of 1 items passed, 77 s
+    PASS  crossings    8 of 8 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 97 s
+    PASS  grid         7 of 7 items passed, 98 s
+    PASS  coverage     3 of 3 items passed, 246 s
+    PASS  parasitics   3 of 3 items passed, 300 s
+    PASS  electrical   19 of 19 items passed, 306 s
+    PASS  corners      12 of 12 items passed, 314 s
+    PASS  slack        42 of 42 items passed, 315 s
+    PASS  constrained  19 of 19 items passed, 651 s
+    PASS  clocks       19 of 19 items passed, 651 s
+    PASS  exceptions   3 of 3 items passed, 651 s
+    PASS  sdc          24 of 24 items passed, 652 s
+    PASS  gatesim      24 of 24 items passed, 767 s
+    PASS  lvs          12 of 12 items passed, 770 s
+    PASS  power        4 of 4 items passed, 796 s
+    PASS  routing      6 of 6 items passed, 810 s
+    PASS  rtl          6 of 6 items passed, 818 s
+    PASS  macros       15 of 15 items passed, 820 s
+    PASS  ir           2 of 2 items passed, 947 s
+    PASS  mutants      2 of 2 items passed, 1087 s
+    PASS  drc          3 of 3 items passed, 2659 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS barometer: 31 passed; not applicable: frozen, levels, faults
+
+Its rebuilt check compares the committed views with those of the release layout in
+``build/barometer/views``, not with views of the trial layout, which were not written.
 
 So five diodes next to the flagged sink pins clear the strict reading without a cost in
-timing. The stage is not in the flow, and release 1.0 keeps run 12's layout; a next
-release can add it as a scripted stage after the timing ECO and rebuild the views.
+timing, and the layout with them passes the whole sign-off command. The stage is not in
+the flow, and release 1.0 keeps run 12's layout; a next release can add it as a scripted
+stage after the timing ECO and rebuild the views, the own checks and the production
+March on it, none of which ran on the trial layout.

@@ -77,5 +77,5 @@ run  what ran                         result
 24   make signoff, clean clone        SIGNOFF PASS, 30 passed; byte-identical layout
 24   strict antenna reading           5 gates over 200 (200.7 to 254.9), a listed miss
 25   abstract in a trial top          0 violations, 533 of 533 pins, windows DRC clean
-26   five diodes, on a copy           strict antenna reading clean; slack within 0.5 ps
+26   five diodes, on a copy           strict antenna reading clean; SIGNOFF PASS, 31 passed
 ===  ===============================  ==================================================

@@ -154,8 +154,9 @@ Known weaknesses, and what became of the earlier ones:
   inside the macros, and the clock input of one register-file flop. The kit's deck and
   the sign-off antenna check pass them (run 24, `make antenna-strict`, a listed miss). A
   trial outside the flow put a diode beside each of the five sink pins and rerouted their
-  nets: the strict reading then found no marker, and no slack moved by more than 0.5 ps
-  (run 26, `make antenna-trial`). Release 1.0 keeps the layout without them.
+  nets: the strict reading then found no marker, no slack moved by more than 0.5 ps, and a
+  whole sign-off run on that copy gave SIGNOFF PASS (run 26, `make antenna-trial`).
+  Release 1.0 keeps the layout without them.
 
 ## Using the repository
 
