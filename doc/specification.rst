@@ -808,6 +808,126 @@ The ring stations reach group 2 through a multiplexer and a short tree of their 
 that branch is balanced against the core group-2 tree by delay cells on the ``shift_clk2``
 input of the ring multiplexer.
 
+Transition limit
+~~~~~~~~~~~~~~~~
+
+Every net's transition is held to 1.263 ns, in both modes and at every corner; the slow
+corner is where it binds. The slow corner's delay tables index the input transition at
+0.0186, 0.0966, 0.174, 0.329, 0.641, 1.263 and 2.507 ns, and its setup and hold tables at
+0.0186, 0.516, 1.263 and 2.507 ns. The library's default limit is the last point,
+2.507 ns, so a slower edge than 1.263 ns is read between two points 1.24 ns apart, where
+the real curve bends. A transition of 1.263 ns is 15% of the 8.333 ns core period; a
+slower one also makes a path slow, open to noise and wasteful of short-circuit current.
+
+The limit stands in the port constraints that both modes read
+(``set_max_transition 1.263 [current_design]``). Every repair step therefore holds the
+nets to it: ``repair_design`` in placement, after the clock tree, at global route (with
+a 20% margin) and in each timing ECO round (10%, with the third round buffering any net
+left over). The sign-off command's electrical check holds every net to it, and the
+configuration's ``max_slew_ns = 1.263`` makes that check fail if an SDC does not set
+the limit. The clock nets come under the same limit but lie far below it: the clock tree
+builder's buffers drive at most eight sinks each, and the sign-off command holds the
+clock pins to 150 ps at the typical corner. The constraints set no separate clock-path
+limit.
+
+Parasitics in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow reads the same standard-cell Liberty as the sign-off command, the platform's
+copy (revision 0.1.3). The kit's own revision 0.1.4 has pin capacitances and tables a
+little apart from it; on release 1.1's first routed database and the sign-off extraction
+of it, the worst func setup path read -0.827 ns with the kit's revision against -0.702 ns
+with the platform's, which is also the sign-off command's figure (run 29). The SRAM views
+are the kit's in both.
+
+The flow's two parasitics estimators apply per-micron figures that
+``scripts/fit_rc.py`` fits to the sign-off extraction (``make rc-fit``, which writes the
+generated, committed ``flow/rc.tcl``). ``flow/rc_lengths.tcl`` runs each estimator on a
+routed database with unit figures, so that each net's estimate reads as its length on
+each layer and its vias. The fit then finds, with least squares and no negative
+coefficient, the figures that turn those lengths into each net's total capacitance
+(ground and coupling) and total resistance in the sign-off SPEF of each corner, whose
+capacitance unit carries the corner's scaling (1.12 slow, 0.88 fast):
+
+- global route estimates (``set_layer_rc`` for each corner): the capacitance and
+  resistance of a micron of Metal2 to Metal5 and the resistance of a via of Via1 to Via4,
+  on the estimator's own routes. The global router draws a stub on Metal2 to each pin, so
+  its Metal2 length is 1.82 times the routed length and the fitted Metal2 capacitance
+  (0.117 fF/um at the slow corner) lies below the routed wires' own (0.159 fF/um);
+- placement estimates (``set_wire_rc``): the capacitance and resistance of a micron of
+  Steiner tree, for signal and clock nets apart (0.206 and 0.185 fF/um at the slow
+  corner).
+
+The release 1.2 figures were fitted on release 1.1's first routed database (57,967
+nets). Their totals come within 2.6% (global route) and 3.2% (placement) of the extracted
+capacitance; a net in the largest tenth differs by 9% at the median. The same fit on the
+routed wires' own lengths, which the report keeps for the record, gives 0.159 to
+0.207 fF/um and 0.44 ohm/um on Metal2 to Metal5 and 20.1 ohm a cut, where the platform's
+figures were 0.086 to 0.183 fF/um, 0.63 to 2.5 ohm/um and 2 ohm a via.
+
+On that database, in func mode at the slow corner (``make rc-compare``, run 29):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Parasitics
+     - WNS (ns)
+     - against sign-off
+     - mean at endpoints
+     - spread
+   * - placement estimates, kit Liberty, platform figures (release 1.1)
+     - -0.748
+     - -0.046
+     - +0.090
+     - 0.312
+   * - global route estimates, kit Liberty, platform figures (release 1.1)
+     - -0.607
+     - +0.095
+     - -0.020
+     - 0.275
+   * - placement estimates, flow Liberty, fitted figures
+     - -0.838
+     - -0.136
+     - -0.138
+     - 0.303
+   * - global route estimates, flow Liberty, fitted figures
+     - -0.874
+     - -0.172
+     - -0.008
+     - 0.203
+   * - sign-off extraction, flow Liberty
+     - -0.702
+     - 0
+     - 0
+     - 0
+
+The mean and spread are those of the estimate's slack minus the sign-off slack at the
+8,200 or so endpoints that both list among their 5,000 worst per group. At global route
+the fit leaves no bias (8 ps) and narrows the spread by a quarter; the release 1.1
+figures had none either, but only because the kit's slower Liberty cancelled the
+platform's light wires (the same estimates with the platform's Liberty read 0.093 ns
+optimistic). The worst slack of an estimate is its most pessimistic endpoint, so with a
+spread of 0.2 ns it reads below sign-off's: 0.17 ns on this database, outside the
+0.1 ns aimed at. The placement fit reads 0.14 ns pessimistic on average.
+
+The release 1.1 flow read -0.169 ns at global route and the sign-off command -0.702 ns
+after detailed routing. Most of that gap is not in the parasitics: the shift-mode hold
+repair after global route, which sees no func path, took the same estimate on the same
+placement from -0.213 ns (``5_1_grt.odb``) to -0.628 ns (``5_2_shift.odb``), with delay
+cells on paths from the functional inputs that func mode shares.
+
+Which stage reads which parasitics:
+
+- placement and placed timing: placement estimates, slow corner;
+- clock trees (both modes): placement estimates, each corner;
+- global route and the shift-mode hold repair: global route estimates, each corner;
+- detailed route: its slack report reads the flow's own extraction (the platform's
+  extraction rules), which nothing else uses but the skew and shift-mode drop checks;
+- timing ECO rounds: the sign-off extraction of the database before the round, each
+  corner, with placement estimates for the nets that the round adds or changes;
+- final database, views, SPEF and Liberty: the sign-off extraction.
+
 Scan groups
 ~~~~~~~~~~~
 

@@ -25,23 +25,23 @@ $(BUILD_DIR)/3_5_scan.odb: $(BUILD_DIR)/3_place.odb $(call source,flow/scan_stit
 	$(STAGE_LOG) $(OPENROAD_PYTHON) flow/scan_stitch.py $< $@ --report $(REPORTS)/scan_chains.txt 2>&1 | tee $(BUILD_DIR)/logs/3_5_scan.log
 
 # Build the clock tree and repair func timing
-$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_5_scan.odb $(call source,flow/cts.tcl $(SDC_FILES))
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_5_scan.odb $(call source,flow/rc.tcl flow/cts.tcl $(SDC_FILES))
 	$(STAGE_LOG) $(BACKEND) MODE=func INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_1_cts.log
 
 # Balance the ring branch and repair shift hold
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts.odb $(call source,flow/cts.tcl $(SDC_FILES))
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts.odb $(call source,flow/rc.tcl flow/cts.tcl $(SDC_FILES))
 	$(STAGE_LOG) $(BACKEND) MODE=shift INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_2_shift.log
 
 # Route globally and judge the run
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call source,flow/route.tcl)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call source,flow/rc.tcl flow/route.tcl)
 	$(STAGE_LOG) $(BACKEND) STEP=global GLOBAL_WNS_LIMIT=$(GLOBAL_WNS_LIMIT) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_grt.log
 
 # Repair shift hold on global routes
-$(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/5_1_grt.odb $(call source,flow/route.tcl)
+$(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/5_1_grt.odb $(call source,flow/rc.tcl flow/route.tcl)
 	$(STAGE_LOG) $(BACKEND) STEP=shift INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_shift.log
 
 # Route in detail
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_shift.odb $(call source,flow/route.tcl)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_shift.odb $(call source,flow/rc.tcl flow/route.tcl)
 	$(STAGE_LOG) $(BACKEND) STEP=detailed INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_route.log
 
 # Extract the routed layout as sign-off does
@@ -66,19 +66,19 @@ endef
 $(BUILD_DIR)/eco1_parasitics/done: $(BUILD_DIR)/5_route.odb $(call source,$(SDC_FILES))
 	$(call extract_for_eco,5_route,1)
 
-$(BUILD_DIR)/5_eco1.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/eco1_parasitics/done $(call source,flow/eco.tcl)
+$(BUILD_DIR)/5_eco1.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/eco1_parasitics/done $(call source,flow/rc.tcl flow/eco.tcl)
 	$(call eco_round,5_route,1,0,0.05)
 
 $(BUILD_DIR)/eco2_parasitics/done: $(BUILD_DIR)/5_eco1.odb $(call source,$(SDC_FILES))
 	$(call extract_for_eco,5_eco1,2)
 
-$(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco1.odb $(BUILD_DIR)/eco2_parasitics/done $(call source,flow/eco.tcl)
+$(BUILD_DIR)/5_eco2.odb: $(BUILD_DIR)/5_eco1.odb $(BUILD_DIR)/eco2_parasitics/done $(call source,flow/rc.tcl flow/eco.tcl)
 	$(call eco_round,5_eco1,2,0,0.05)
 
 $(BUILD_DIR)/eco3_parasitics/done: $(BUILD_DIR)/5_eco2.odb $(call source,$(SDC_FILES))
 	$(call extract_for_eco,5_eco2,3)
 
-$(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco2.odb $(BUILD_DIR)/eco3_parasitics/done $(call source,flow/eco.tcl)
+$(BUILD_DIR)/5_eco3.odb: $(BUILD_DIR)/5_eco2.odb $(BUILD_DIR)/eco3_parasitics/done $(call source,flow/rc.tcl flow/eco.tcl)
 	$(call eco_round,5_eco2,3,1,0.2)
 
 # Read the routed layout strictly for antennas
@@ -103,11 +103,11 @@ $(DIODES)/sinks.txt: $(DIODES)/gates.json $(DIODES)/5_eco3.def $(call source,scr
 	$(STAGE_LOG) $(PYTHON_EXE) scripts/antenna_sinks.py $< $(DIODES)/5_eco3.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) 2>&1 | tee $(BUILD_DIR)/logs/5_6_sinks.log
 
 # Place a diode at each sink pin and reroute its net
-$(BUILD_DIR)/5_6_diodes.odb: $(BUILD_DIR)/5_eco3.odb $(DIODES)/sinks.txt $(call source,flow/diodes.tcl)
+$(BUILD_DIR)/5_6_diodes.odb: $(BUILD_DIR)/5_eco3.odb $(DIODES)/sinks.txt $(call source,flow/rc.tcl flow/diodes.tcl)
 	$(STAGE_LOG) INPUT_DB=$< SINKS=$(DIODES)/sinks.txt OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) $(OPENROAD) flow/diodes.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_6_diodes.log
 
 # Write the final database, netlist, parasitics and abstract
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_6_diodes.odb $(call source,flow/finish.tcl $(SDC_FILES))
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_6_diodes.odb $(call source,flow/rc.tcl flow/finish.tcl $(SDC_FILES))
 	$(STAGE_LOG) $(BACKEND) STEP=final CORNER=slow INPUT_DB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef $(BUILD_DIR)/barometer.lef: $(BUILD_DIR)/final.odb ;
@@ -155,21 +155,21 @@ $(VIEWS)/barometer_func.sdc: $(BUILD_DIR)/final.sdc
 	cp $< $@
 
 # Write the netlist with supplies, the shift constraints and the abstract
-$(VIEWS)/barometer_pg.v: $(BUILD_DIR)/final.odb $(call source,flow/views.tcl)
+$(VIEWS)/barometer_pg.v: $(BUILD_DIR)/final.odb $(call source,flow/rc.tcl flow/views.tcl)
 	$(VIEW_LOG) $(VIEW_STEP) STEP=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/netlist.log
 
 $(VIEWS)/barometer_shift.sdc: $(BUILD_DIR)/final.odb $(call source,$(SDC_FILES) flow/views.tcl)
 	$(VIEW_LOG) $(VIEW_STEP) STEP=sdc MODE=shift SDC=$(SHIFT_SDC) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/sdc_shift.log
 
-$(VIEWS)/barometer.lef: $(BUILD_DIR)/final.odb $(call source,flow/views.tcl flow/lef_antenna.py)
+$(VIEWS)/barometer.lef: $(BUILD_DIR)/final.odb $(call source,flow/rc.tcl flow/views.tcl flow/lef_antenna.py)
 	$(VIEW_LOG) $(VIEW_STEP) STEP=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
 	$(VIEW_LOG) $(OPENROAD_PYTHON) flow/lef_antenna.py $(BUILD_DIR)/final.odb $@ 2>&1 | tee $(VIEWS)/logs/lef_antenna.log || { rm -f $@; exit 1; }
 
 # Write a timing view for each mode and corner
-$(VIEWS)/barometer_func_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/barometer_%.spef $(VIEWS)/barometer_func.sdc $(call source,flow/views.tcl)
+$(VIEWS)/barometer_func_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/barometer_%.spef $(VIEWS)/barometer_func.sdc $(call source,flow/rc.tcl flow/views.tcl)
 	$(VIEW_LOG) $(VIEW_STEP) STEP=lib MODE=func CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/lib_func_$*.log
 
-$(VIEWS)/barometer_shift_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/barometer_%.spef $(VIEWS)/barometer_shift.sdc $(call source,flow/views.tcl)
+$(VIEWS)/barometer_shift_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/barometer_%.spef $(VIEWS)/barometer_shift.sdc $(call source,flow/rc.tcl flow/views.tcl)
 	$(VIEW_LOG) $(VIEW_STEP) STEP=lib MODE=shift CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/lib_shift_$*.log
 
 # Copy the abstract and the timing views into the repository
@@ -286,3 +286,50 @@ sim-scan: $(BUILD_DIR)/final.v $(SIM_DIR)/cells.v tests/gate/scan_tb.sv tests/ga
 	  $(SIM_DIR)/srams.v tests/gate/clock_gate_cells.v 2>&1 | tail -5
 	$(STAGE_LOG) $(SIM_DIR)/scan_obj/scan_tb $$(cat $(REPORTS)/scan_chains.args) | tee $(BUILD_DIR)/logs/sim_scan.log
 	grep -q "scan_tb: PASS" $(BUILD_DIR)/logs/sim_scan.log
+
+# Fit the flow's wire resistance and capacitance to the sign-off extraction
+# flow/rc.tcl is generated by this target and committed. It reads a routed
+# database and the sign-off command's extraction of it, by default the first
+# routed database of this build and the extraction that the first timing ECO
+# round reads. Release 1.2's fit was made on release 1.1's (runs/29).
+RC_FIT_DB ?= $(BUILD_DIR)/5_route.odb
+RC_FIT_SPEF ?= $(BUILD_DIR)/eco1_parasitics/parasitics
+RC_FIT_NOTE ?= the routed database $(RC_FIT_DB) and the sign-off extraction of it
+RC_FIT = $(BUILD_DIR)/rc_fit
+RC_SPEFS = slow=$(RC_FIT_SPEF)/slow_1p08V_125C.spef typ=$(RC_FIT_SPEF)/typ_1p20V_25C.spef fast=$(RC_FIT_SPEF)/fast_1p32V_m40C.spef
+
+.PHONY: rc-fit rc-compare
+rc-fit:
+	$(STAGE_LOG) mkdir -p $(RC_FIT); INPUT_DB=$(RC_FIT_DB) OUT_DIR=$(RC_FIT)/lengths $(OPENROAD) flow/rc_lengths.tcl 2>&1 | tee $(RC_FIT)/lengths.log
+	$(STAGE_LOG) $(OPENROAD_PYTHON) scripts/fit_rc.py $(RC_FIT_DB) $(RC_SPEFS) --lengths $(RC_FIT)/lengths \
+	  --note "$(RC_FIT_NOTE)" --out flow/rc.tcl --report $(RC_FIT)/fit.txt 2>&1 | tee $(RC_FIT)/fit.log
+
+# Time one routed database on the flow's estimates and on the sign-off
+# extraction, with the kit's or the flow's Liberty and the platform's or the
+# fitted wire figures (cases LIBERTY-RC-PARASITICS; the last, the sign-off
+# extraction, is the reference). Each case is a session of its own, four at a
+# time.
+RC_COMPARE = $(BUILD_DIR)/rc_compare
+PLATFORM_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RC_CASES = kit-platform-placement kit-platform-global_route flow-platform-placement flow-platform-global_route \
+  flow-fit-placement flow-fit-global_route flow-fit-signoff
+
+rc-compare:
+	$(STAGE_LOG) mkdir -p $(RC_COMPARE); for case in $(RC_CASES); do \
+	  liberty=$${case%%-*}; rest=$${case#*-}; rc=$${rest%%-*}; parasitics=$${rest#*-}; \
+	  [ $$parasitics != signoff ] || parasitics=$(RC_FIT_SPEF)/slow_1p08V_125C.spef; \
+	  file=$$([ $$rc = fit ] && echo flow/rc.tcl || echo $(PLATFORM_RC)); \
+	  INPUT_DB=$(RC_FIT_DB) RC_FILE=$$file PARASITICS=$$parasitics LIBERTY=$$liberty REPORT=$(RC_COMPARE)/$$case.rpt \
+	    $(OPENROAD) flow/rc_compare.tcl > $(RC_COMPARE)/$$case.log 2>&1 & \
+	  [ $$(jobs -r | wc -l) -lt 4 ] || wait -n; \
+	done; wait
+	$(STAGE_LOG) python3 scripts/rc_compare_table.py $(RC_COMPARE) $(RC_CASES) 2>&1 | tee $(RC_COMPARE)/summary.txt
+
+# Report the slowest data and clock transitions of the final layout in each
+# mode and corner, on the sign-off extraction
+.PHONY: slew-report
+slew-report: $(BUILD_DIR)/final.odb $(foreach corner,$(CORNERS),$(VIEWS)/barometer_$(corner).spef) scripts/worst_slew.tcl
+	$(STAGE_LOG) for mode in $(MODES); do for corner in $(CORNERS); do \
+	  INPUT_DB=$< SPEF=$(VIEWS)/barometer_$$corner.spef MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/worst_slew.tcl 2>&1 | grep "worst_slew\|^Error" || exit 1; \
+	done; done | tee $(REPORTS)/worst_slew.txt
+	! grep -q "^Error" $(REPORTS)/worst_slew.txt

@@ -9,13 +9,14 @@ set_thread_count 6
 # Sign-off checks hold at the typical corner too.
 define_corners slow typ fast
 foreach corner {slow typ fast} cells {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} srams {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
   foreach macro $macros {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$srams.lib
   }
 }
 read_db $::env(INPUT_DB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
+apply_fitted_rc slow slow typ typ fast fast
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]

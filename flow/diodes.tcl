@@ -8,7 +8,7 @@ proc log {text} {
   puts "diodes: $text"
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
@@ -34,7 +34,8 @@ if {![llength $sinks]} {
 }
 
 # Route as the detailed routing stage does
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
+apply_fitted_rc slow
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

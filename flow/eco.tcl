@@ -22,13 +22,14 @@ proc log {text} {
 # Read the three corners
 define_corners slow typ fast
 foreach corner {slow typ fast} cells {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} srams {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
   foreach macro $macros {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$srams.lib
   }
 }
 read_db $::env(INPUT_DB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
+apply_fitted_rc slow slow typ typ fast fast
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -37,11 +37,11 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_3_pins.odb $(call source,flow/power
 	$(STAGE_LOG) $(OPENROAD) flow/power.tcl 2>&1 | tee $(BUILD_DIR)/logs/2_4_power.log
 
 # Place the cells
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(call source,flow/place.tcl constraints/barometer_func.sdc constraints/barometer_ports.sdc)
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(call source,flow/rc.tcl flow/place.tcl constraints/barometer_func.sdc constraints/barometer_ports.sdc)
 	$(STAGE_LOG) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_place.log
 
 # Time each mode
-$(BUILD_DIR)/reports/%_summary.txt: $(BUILD_DIR)/3_place.odb $(call source,flow/timing.tcl $(SDC_SOURCES))
+$(BUILD_DIR)/reports/%_summary.txt: $(BUILD_DIR)/3_place.odb $(call source,flow/rc.tcl flow/timing.tcl $(SDC_SOURCES))
 	$(STAGE_LOG) MODE=$* $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_timing_$*.log
 
 # Hold the placed design to the floorplan and scan targets

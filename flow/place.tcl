@@ -4,7 +4,8 @@ source flow/platform.tcl
 set build $::env(BUILD_DIR)
 read_db $build/2_floorplan.odb
 read_constraints func
-source $platform/setRC.tcl
+source flow/rc.tcl
+apply_fitted_rc slow
 
 # Keep the kit's excluded cells out of repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}

@@ -5,7 +5,8 @@ set build $::env(BUILD_DIR)
 set mode $::env(MODE)
 read_db $build/3_place.odb
 read_constraints $mode
-source $platform/setRC.tcl
+source flow/rc.tcl
+apply_fitted_rc slow
 estimate_parasitics -placement
 check_constrained $mode
 

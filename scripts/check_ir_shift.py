@@ -8,6 +8,8 @@ import sys
 import tempfile
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
+# The standard cells' Liberty that the flow and the sign-off command read
+CELL_LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "ihp-sg13g2", "lib")
 MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 # 2% at 1.25 times the peak, and static drop scales with current
 LIMIT_PCT = 2.0 / 1.25
@@ -154,7 +156,7 @@ def main():
     args = parser.parse_args()
 
     corner, cell_view, sram_view, supply = CORNERS[args.corner]
-    libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cell_view}.lib")]
+    libraries = [os.path.join(CELL_LIBERTY, f"sg13g2_stdcell_{cell_view}.lib")]
     libraries += [os.path.join(KIT, "sg13g2_sram", "lib", f"{macro}_{sram_view}.lib") for macro in MACROS]
     for path in libraries + [args.database, args.sdc] + [path for path in (args.spef, args.rules) if path]:
         if not os.path.exists(path):

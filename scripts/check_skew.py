@@ -8,6 +8,8 @@ import tempfile
 
 LIMIT_NS = 0.6
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
+# The standard cells' Liberty that the flow and the sign-off command read
+CELL_LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "ihp-sg13g2", "lib")
 CORNERS = {"slow": ("slow_1p08V_125C", "slow_1p08V_125C"), "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C")}
 MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 
@@ -42,7 +44,7 @@ def log(text):
 
 def arrivals(args, mode, sdc, corner):
     cells, macros = CORNERS[corner]
-    libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cells}.lib")]
+    libraries = [os.path.join(CELL_LIBERTY, f"sg13g2_stdcell_{cells}.lib")]
     libraries += [os.path.join(KIT, "sg13g2_sram", "lib", f"{macro}_{macros}.lib") for macro in MACROS]
     for path in libraries + [args.database, sdc] + ([args.rc] if args.rc else []):
         if not os.path.exists(path):

@@ -14,6 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 TOLERANCE_NS = 0.005
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
+# The standard cells' Liberty that the flow and the sign-off command read
+CELL_LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "ihp-sg13g2", "lib")
 CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
     "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
@@ -195,7 +197,7 @@ def lookup(table, load):
 
 def flat_timing(views, mode, corner, timeout):
     cells, srams = CORNERS[corner]
-    libraries = [os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cells}.lib")]
+    libraries = [os.path.join(CELL_LIBERTY, f"sg13g2_stdcell_{cells}.lib")]
     libraries += [os.path.join(KIT, "sg13g2_sram", "lib", f"{macro}_{srams}.lib") for macro in MACROS]
     netlist = os.path.join(views, "barometer.v")
     sdc = os.path.join(views, f"barometer_{mode}.sdc")

@@ -9,7 +9,7 @@ set_thread_count 4
 # The kit characterises its fast SRAM views at -55 C, beside -40 C for the cells.
 set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set srams [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$srams.lib
 }

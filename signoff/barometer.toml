@@ -22,6 +22,11 @@ sdc = ["constraints/barometer_func.sdc"]
 name = "shift"
 sdc = ["constraints/barometer_shift.sdc"]
 
+# The transition limit of every net, which both modes' SDCs set
+# (specification, Timing targets)
+[timing]
+max_slew_ns = 1.263
+
 # Port budgets in the modes that the specification leaves open
 # In functional mode the scan pins carry no data; they keep the core port
 # budget so that they stay timed.

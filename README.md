@@ -32,7 +32,14 @@ in the working folder gave **SIGNOFF PASS**, and every own check and the product
 passed (run 27). `make signoff` from a clean clone of the release commit gave **SIGNOFF
 PASS** too and rebuilt the layout byte for byte (run 28).
 
-Open: nothing of the sign-off. The known weaknesses below stay open.
+Release 1.2 is being built on this commit's sources and is not signed off yet: every net
+is held to a transition limit of 1.263 ns in both modes, the flow reads the sign-off
+command's standard-cell Liberty, and its parasitics estimators apply figures fitted to
+the sign-off extraction (the specification, Transition limit and Parasitics in the flow;
+run 29). Until it passes, release 1.1 stays the handed-off layout, and the views in
+`views/` are release 1.1's.
+
+Open: nothing of the sign-off of release 1.1. The known weaknesses below stay open.
 
 ## Release 1.1
 
@@ -238,6 +245,9 @@ ORFS's platform files under `$FLOW_HOME`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | the sign-off command's constraint checks on the placed database |
 | `make gds` | scan stitching, clock trees, routing, the three timing ECO rounds and the GDS |
+| `make rc-fit` | fits the flow's wire figures to the sign-off extraction of a routed database and writes `flow/rc.tcl` (`RC_FIT_DB`, `RC_FIT_SPEF`; about a minute) |
+| `make rc-compare` | times one routed database in func mode on each estimator and on the sign-off extraction, with the kit's or the flow's Liberty and the platform's or the fitted figures (about 5 minutes) |
+| `make slew-report` | the slowest data and clock transitions of the final layout in each mode and corner, on the sign-off extraction |
 | `make views` | every hand-off view in `build/barometer/views/` (see `doc/integration.rst`) |
 | `make views-commit` | copies the LEF and the six Liberty views into `views/` |
 | `make check-views` | compares each Liberty view with flat timing of the final netlist |
