@@ -6,6 +6,15 @@ fabric. It holds the L1 caches and register files of both cores and tests them w
 cores run. These notes give what the chip must provide around it. The ports and their
 behaviour are specified in the Barometer-OST interface.
 
+The handed-off layout is release 1.1 (commit ba2bc22), and the figures below are its own.
+Take its views from that commit. The views in ``views/`` at later commits are those of the
+release 1.2 candidate, a layout rebuilt with a transition limit of 1.263 ns and not handed
+off (README, Status). Its pins, outline, grid and scan chains are release 1.1's, and its
+timing views are characterized on the platform's standard-cell Liberty (revision 0.1.3),
+which the sign-off command reads, where release 1.1's were characterized on the kit's
+revision 0.1.4. Its diode stage placed three diodes, beside ``A_ADDR[4]`` and ``A_ADDR[5]``
+of ``u_icache_data0.u_macro`` and beside the input of ``place24265``.
+
 Outline and edges
 -----------------
 

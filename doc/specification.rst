@@ -749,6 +749,11 @@ together 1,502,426 um2. At 52% that needs a core of 2,889,281 um2. The die is th
 fixed at 2,176 by 1,360 um (2.959 mm2, 1.6:1), whose core of 2,156.64 by 1,341.90 um
 (2,893,995 um2) gives a utilization of 51.9%.
 
+The transition limit of release 1.2 takes that headroom. Rebuilt from placement with the
+limit and the fitted wire figures, the routed standard cells came to 931,428 um2, which
+gives 52.22% (run 30): about 10,000 um2 more of repair buffers than release 1.1's, against
+the 2,424 um2 that 52% left release 1.1.
+
 North and south pins alternate between Metal2 and Metal4 on the 0.48 um grid, so a gap
 takes two pins for each 0.96 um. With the fixed outline the gaps that port signals cross
 have this room:
@@ -913,9 +918,9 @@ spread of 0.2 ns it reads below sign-off's: 0.17 ns on this database, outside th
 
 The release 1.1 flow read -0.169 ns at global route and the sign-off command -0.702 ns
 after detailed routing. Most of that gap is not in the parasitics: the shift-mode hold
-repair after global route, which sees no func path, took the same estimate on the same
-placement from -0.213 ns (``5_1_grt.odb``) to -0.628 ns (``5_2_shift.odb``), with delay
-cells on paths from the functional inputs that func mode shares.
+repair after global route, which sees no func path, put a 0.6 ns delay cell after the
+``core_if_req`` port and took the same estimate on the same placement from -0.213 ns
+(``5_1_grt.odb``) to -0.628 ns (``5_2_shift.odb``, run 29).
 
 Which stage reads which parasitics:
 

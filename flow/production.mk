@@ -56,7 +56,7 @@ define sdf_run
 	  | tee -a $(BUILD_DIR)/logs/production_$(1).log
 	grep "^SDF " $(PRODUCTION_DIR)/$(1)_annotation.log | sed 's/^SDF \([A-Z]*\): [^:]*:[0-9]*: /\1 /; s/ in .*//' \
 	  | sort | uniq -c | tee -a $(BUILD_DIR)/logs/production_$(1).log
-	! grep "^ERROR" $(PRODUCTION_DIR)/$(1)_annotation.log
+	! grep "^ERROR\|^SDF ERROR" $(PRODUCTION_DIR)/$(1)_annotation.log
 	grep -q "production_tb: PASS" $(BUILD_DIR)/logs/production_$(1).log
 endef
 

@@ -105,8 +105,10 @@ database               func WNS
 =====================  =========
 
 The shift-mode hold repair between them (``route.tcl``, step ``shift``) sees no func
-path. Its delay cells on the paths from the functional inputs (two
-``sg13g2_dlygate4sd3_1`` of 0.6 ns each on ``core_if_req`` to ``u_icache_data1``'s
-``A_MEN``, for one) cost func setup 0.4 ns; detailed routing and the flow's parasitics
-account for the rest. The timing ECO rounds repair func setup on the sign-off extraction
-after it.
+path. It inserted three hold buffers, and one of them, ``hold30854``
+(``sg13g2_dlygate4sd3_1``, 0.608 ns at the slow corner), sits right after the
+``core_if_req`` port. The same estimates give the path from ``core_if_req`` to
+``u_icache_data0``'s ``A_WEN`` +0.034 ns on ``5_1_grt.odb`` and -0.628 ns on
+``5_2_shift.odb`` (one ``report_checks`` each): 0.608 ns of the 0.662 ns is that cell,
+and 25 ps the clock arrivals at the two ends. Detailed routing and the flow's parasitics account for the rest of the
+0.5 ns. The timing ECO rounds repair func setup on the sign-off extraction after it.

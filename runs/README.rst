@@ -25,6 +25,10 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
 24   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (i)      922,572
 27   RTL     2176 x 1360  diodes  +0.024    0.00      +0.049  0         (j)      922,599
 28   RTL     2176 x 1360  diodes  +0.024    0.00      +0.049  0         (k)      922,599
+30   RTL     2176 x 1360  placed  not read  not read  not read  not run  not run  869,154
+30   RTL     2176 x 1360  groute  +0.065    0.00      +0.079  0         not run  not read
+30   RTL     2176 x 1360  routed  -0.189    -0.7      +0.05   0         0 (d)    (l)
+30   RTL     2176 x 1360  diodes  +0.149    0.00      +0.047  0         (m)      931,428
 ===  ======  ===========  ======  ========  ========  ======  ========  =======  ===========
 
 (a) measured after the repair_timing trial on that database.
@@ -47,6 +51,11 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
     sign-off command over both modes and all corners (runs/27_release_1v1.rst).
 (k) run 28 rebuilt release 1.1 with ``make signoff`` from a clean clone, byte for byte with
     the working folder's build of run 27, and its sign-off run gave SIGNOFF PASS.
+(l) run 30's routed row is the sign-off command's extraction of ``5_route.odb``, read in the
+    first ECO round, as for run 12.
+(m) the release 1.2 candidate, rebuilt from placement on the transition limit and the
+    fitted wire figures: SIGNOFF PASS over both modes and all corners, utilization 52.22%
+    against the 52% target (runs/30_rebuild_1v2.rst).
 
 Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place.rst,
 04_outline_and_repair.rst, 05_scan_enable_tree.rst, 06_place.rst, 07_port_buffers.rst,
@@ -69,11 +78,16 @@ SIGNOFF PASS, 3 h 12 min; the netlist check with supply pins and the strict ante
 release run, own checks and production test),
 28_clean_release_1v1.rst (``make signoff`` from a clean clone of release 1.1: SIGNOFF
 PASS, 2 h 37 min, byte-identical to the working folder's build),
+29_rc_fit.rst (the flow's wire figures fitted to the sign-off extraction, and timing on one
+routed database with each estimator),
+30_rebuild_1v2.rst (the layout rebuilt from placement on the transition limit and the
+fitted figures: SIGNOFF PASS, utilization 52.22% against 52%),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
 changed; run 26 changed a copy. Run 27 added the diode stage's five diodes to it for
-release 1.1.
+release 1.1. Run 29 measured release 1.1's first routed database, and run 30 rebuilt the
+layout from placement for release 1.2, which it did not make.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -92,4 +106,7 @@ run  what ran                         result
 27   release 1.1, --release           SIGNOFF PASS, 31 passed; strict reading clean
 27   own checks, production March     all pass; 12 of 12 faults; slow and fast SDF pass
 28   make signoff, clean clone        SIGNOFF PASS, 30 passed; byte-identical layout
+29   wire figures fitted, rc-compare  global route estimates: 8 ps bias, 0.203 ns spread
+30   rebuild from placement           SIGNOFF PASS, 30 passed; utilization 52.22%, a miss
+30   own checks, production March     all pass but utilization; SDF runs fixed and rerun
 ===  ===============================  ==================================================

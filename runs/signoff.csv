@@ -3,16 +3,16 @@ barometer,bench_pass_cycles,205068
 barometer,bench_power_window_end_ns,56655
 barometer,bench_power_window_start_ns,56255
 barometer,bench_word_idle_cycles,14
-barometer,cell_area_um2,922572
+barometer,cell_area_um2,931428
 barometer,core_area_um2,2.894e+06
 barometer,die_area_um2,2.95936e+06
-barometer,excepted_endpoints,800
+barometer,excepted_endpoints,740
 barometer,exceptions,12
-barometer,hold_slack_ns,0.048775
+barometer,hold_slack_ns,0.046759
 barometer,max_delays_ns,8.333
 barometer,period_ns,8.333
-barometer,power_mw,68.1191
-barometer,setup_slack_ns,0.024409
+barometer,power_mw,68.4113
+barometer,setup_slack_ns,0.149434
 barometer,synth_cells,46204
 barometer,timed_endpoints,31676
-barometer,wire_length_um,3.93493e+06
+barometer,wire_length_um,3.94064e+06

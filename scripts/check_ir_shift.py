@@ -10,6 +10,7 @@ import tempfile
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
 # The standard cells' Liberty that the flow and the sign-off command read
 CELL_LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "ihp-sg13g2", "lib")
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
 MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 # 2% at 1.25 times the peak, and static drop scales with current
 LIMIT_PCT = 2.0 / 1.25
@@ -31,6 +32,10 @@ SESSION = """
 set_thread_count @THREADS@
 foreach file {@LIBRARIES@} { read_liberty $file }
 read_db @DATABASE@
+# The flow's wire figures overwrite the layers' resistance in the database,
+# so the grid is read with the technology LEF's own
+set tech [ord::get_db_tech]
+foreach {name ohms} {@RESISTANCES@} { [$tech findLayer $name] setResistance $ohms }
 set ::clock_tree_built 1
 read_sdc @SDC@
 set_propagated_clock [all_clocks]
@@ -121,6 +126,29 @@ def log(text):
     print(f"check_ir_shift: {text}", flush=True)
 
 
+def lef_resistances(path):
+    # Each layer's RESISTANCE in the technology LEF: ohms a square for a
+    # routing layer, ohms a cut for a cut layer; commented lines left out.
+    # Only a LAYER statement at the start of a line opens a layer: the VIA
+    # definitions name layers indented, and carry a resistance of their own.
+    found, layer = {}, None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split("#")[0].split()
+            if len(words) >= 2 and line.startswith("LAYER "):
+                layer = words[1]
+            elif words and not line[0].isspace() and words[0] != "END":
+                layer = None
+            elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+                layer = None
+            elif layer and words and words[0] == "RESISTANCE":
+                found[layer] = float(words[-2] if words[-1] == ";" else words[-1].rstrip(";"))
+    for name in ("Metal1", "Via1", "Metal5", "TopVia2", "TopMetal2"):
+        if name not in found:
+            sys.exit(f"check_ir_shift: {path} gives no resistance for {name}")
+    return found
+
+
 def tap_currents(path, boxes):
     # Sum the current of every segment that leaves a tap's box on TopMetal1
     totals = [0.0] * len(boxes)
@@ -168,11 +196,14 @@ def main():
     else:
         sys.exit("check_ir_shift: give --spef or --rules")
     os.makedirs(args.out, exist_ok=True)
+    resistances = lef_resistances(TECH_LEF)
+    log("layer resistances from the technology LEF: " + ", ".join(f"{name} {value}" for name, value in resistances.items()))
     script = SESSION
     current_output = "-enable_em -em_outfile @FOLDER@/$name.current.csv" if args.currents else ""
     for key, value in (("LIBRARIES", " ".join(libraries)), ("DATABASE", args.database), ("SDC", args.sdc),
                        ("PARASITICS", parasitics), ("CURRENTS", current_output), ("SUPPLY", str(supply)),
-                       ("FOLDER", args.out), ("THREADS", str(args.threads))):
+                       ("FOLDER", args.out), ("THREADS", str(args.threads)),
+                       ("RESISTANCES", " ".join(f"{name} {value}" for name, value in resistances.items()))):
         script = script.replace(f"@{key}@", value)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)

@@ -59,6 +59,7 @@ proc write_arcs {copy arcs} {
 # earliest and the latest value of its conditions, and each macro one path to
 # A_DOUT over all its bits.
 set pattern {\(IOPATH (\S+) ([^ \[]+)(?:\[\d+\])? \(([-\d.]*)(?:::)?([-\d.]*)\) \(([-\d.]*)(?:::)?([-\d.]*)\)\)}
+set single {\(IOPATH (\S+) ([^ \[]+)(?:\[\d+\])? \(([-\d.]+)(?:::)?([-\d.]*)\)\)}
 set source [open $::env(SDF)]
 set copy [open $::env(CELL_SDF) w]
 set skip_block ""
@@ -93,6 +94,13 @@ while {[gets $source line] >= 0} {
   }
   if {[regexp $pattern $line -> from to rise_early rise_late fall_early fall_late]} {
     dict lappend arcs "$from $to" [list $rise_early $rise_late $fall_early $fall_late]
+    incr read_paths
+    continue
+  }
+  # A path with one value for both edges, as the writer gives an arc whose
+  # rise and fall agree
+  if {[regexp $single $line -> from to early late]} {
+    dict lappend arcs "$from $to" [list $early $late $early $late]
     incr read_paths
     continue
   }
