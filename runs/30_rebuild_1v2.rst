@@ -188,8 +188,13 @@ platform's Liberty gives some scan flops a ``CLK`` to ``Q`` arc whose rise and f
 agree, and ``write_sdf`` then writes one value for the arc, which the copy's pattern in
 ``scripts/write_sdf.tcl`` did not take and copied through. The pattern now takes a path
 with one value, and the target fails on an ``SDF ERROR`` line (shown failing on the
-annotation log of this run, kept outside the repository). The two SDF runs were run
-again after the fix (below).
+annotation log of this run, kept outside the repository). After the fix both SDF runs
+passed with 0 SDF messages (46 frames, 30,983 cycles from the start command to done).
+
+``make power-corners`` on this build: func power 56.56 mW at the slow corner and
+82.97 mW at the fast one, func drop 0.466% (VDD, slow) and 0.459% (VDD, fast) against
+1.6%; shift drop at 1.25 times, with the technology LEF's resistances, 0.955% VDD and
+0.879% VSS at the slow corner, the worst of the three. Every tap current check passed.
 
 ``make trial-top`` with the new abstract: 0 routing violations, 533 of 533 pins routed,
 246 of 246 block inputs read as gates by the antenna check, 0 violating nets; its fault
