@@ -752,7 +752,8 @@ fixed at 2,176 by 1,360 um (2.959 mm2, 1.6:1), whose core of 2,156.64 by 1,341.9
 The transition limit of release 1.2 takes that headroom. Rebuilt from placement with the
 limit and the fitted wire figures, the routed standard cells came to 931,428 um2, which
 gives 52.22% (run 30): about 10,000 um2 more of repair buffers than release 1.1's, against
-the 2,424 um2 that 52% left release 1.1.
+the 2,424 um2 that 52% left release 1.1. A second rebuild that also recovered cell
+sizes after the timing ECO reached 52.03% and lost its setup slack (run 31).
 
 North and south pins alternate between Metal2 and Metal4 on the 0.48 um grid, so a gap
 takes two pins for each 0.96 um. With the fixed outline the gaps that port signals cross

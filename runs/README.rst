@@ -5,31 +5,32 @@ Each row is one run of the flow. Timing is at the slow corner with ideal
 clocks (before the tree), so hold is only indicative. Cell area counts the
 placed standard cells without the macros (579,854 um2).
 
-===  ======  ===========  ======  ========  ========  ======  ========  =======  ===========
-run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC      cell area
-===  ======  ===========  ======  ========  ========  ======  ========  =======  ===========
-01   stub    2000 x 1250  placed  -1.654    -1227.7   -0.481  not run   not run  580,167
-03   RTL     2000 x 1250  placed  -3.068    -357.6    -0.132  not run   not run  840,134 (a)
-04   RTL     2176 x 1360  placed  -0.257    -9.20     -0.191  none (b)  not run  834,530
-06   RTL     2176 x 1360  placed  -0.257    -9.21     -0.191  not run   not run  844,164
-07   RTL     2176 x 1360  placed  -0.306    -11.88    -0.108  not run   not run  847,934
-07   RTL     2176 x 1360  groute  -0.693    -38.46    +0.050  0         not run  not read
-09   RTL     2176 x 1360  placed  +0.105    0.00      -0.133  not run   not run  859,937
-10   RTL     2176 x 1360  routed  -1.032    -61.69    -0.028  (c)       0 (d)    921,334
-11   RTL     2176 x 1360  groute  -0.090    n/a       -0.075  0         not run  (e)
-12   RTL     2176 x 1360  placed  +0.016    0.00      -0.100  not run   not run  not read
-12   RTL     2176 x 1360  groute  -0.169    n/a       -0.087  0         not run  not read
-12   RTL     2176 x 1360  routed  -0.83     -84.82    -0.02   0         0 (d)    (f)
-12   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (g)      922,572
-16   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (h)      922,572
-24   RTL     2176 x 1360  ECO     +0.024    0.00      +0.049  0         (i)      922,572
-27   RTL     2176 x 1360  diodes  +0.024    0.00      +0.049  0         (j)      922,599
-28   RTL     2176 x 1360  diodes  +0.024    0.00      +0.049  0         (k)      922,599
-30   RTL     2176 x 1360  placed  not read  not read  not read  not run  not run  869,154
-30   RTL     2176 x 1360  groute  +0.065    0.00      +0.079  0         not run  not read
-30   RTL     2176 x 1360  routed  -0.189    -0.7      +0.05   0         0 (d)    (l)
-30   RTL     2176 x 1360  diodes  +0.149    0.00      +0.047  0         (m)      931,428
-===  ======  ===========  ======  ========  ========  ======  ========  =======  ===========
+===  ======  ===========  =======  ========  ========  ========  ========  =======  ===========
+run  design  die, um      stage    func WNS  func TNS  hold      overflow  DRC      cell area
+===  ======  ===========  =======  ========  ========  ========  ========  =======  ===========
+01   stub    2000 x 1250  placed   -1.654    -1227.7   -0.481    not run   not run  580,167
+03   RTL     2000 x 1250  placed   -3.068    -357.6    -0.132    not run   not run  840,134 (a)
+04   RTL     2176 x 1360  placed   -0.257    -9.20     -0.191    none (b)  not run  834,530
+06   RTL     2176 x 1360  placed   -0.257    -9.21     -0.191    not run   not run  844,164
+07   RTL     2176 x 1360  placed   -0.306    -11.88    -0.108    not run   not run  847,934
+07   RTL     2176 x 1360  groute   -0.693    -38.46    +0.050    0         not run  not read
+09   RTL     2176 x 1360  placed   +0.105    0.00      -0.133    not run   not run  859,937
+10   RTL     2176 x 1360  routed   -1.032    -61.69    -0.028    (c)       0 (d)    921,334
+11   RTL     2176 x 1360  groute   -0.090    n/a       -0.075    0         not run  (e)
+12   RTL     2176 x 1360  placed   +0.016    0.00      -0.100    not run   not run  not read
+12   RTL     2176 x 1360  groute   -0.169    n/a       -0.087    0         not run  not read
+12   RTL     2176 x 1360  routed   -0.83     -84.82    -0.02     0         0 (d)    (f)
+12   RTL     2176 x 1360  ECO      +0.024    0.00      +0.049    0         (g)      922,572
+16   RTL     2176 x 1360  ECO      +0.024    0.00      +0.049    0         (h)      922,572
+24   RTL     2176 x 1360  ECO      +0.024    0.00      +0.049    0         (i)      922,572
+27   RTL     2176 x 1360  diodes   +0.024    0.00      +0.049    0         (j)      922,599
+28   RTL     2176 x 1360  diodes   +0.024    0.00      +0.049    0         (k)      922,599
+30   RTL     2176 x 1360  placed   not read  not read  not read  not run   not run  869,154
+30   RTL     2176 x 1360  groute   +0.065    0.00      +0.079    0         not run  not read
+30   RTL     2176 x 1360  routed   -0.189    -0.7      +0.05     0         0 (d)    (l)
+30   RTL     2176 x 1360  diodes   +0.149    0.00      +0.047    0         (m)      931,428
+31   RTL     2176 x 1360  recover  -0.103    not read  +0.054    0         0 (d)    925,743 (n)
+===  ======  ===========  =======  ========  ========  ========  ========  =======  ===========
 
 (a) measured after the repair_timing trial on that database.
 (b) global route of the placement trial in run 04, before the clock tree.
@@ -56,6 +57,9 @@ run  design  die, um      stage   func WNS  func TNS  hold    overflow  DRC     
 (m) the release 1.2 candidate, rebuilt from placement on the transition limit and the
     fitted wire figures: SIGNOFF PASS over both modes and all corners, utilization 52.22%
     against the 52% target (runs/30_rebuild_1v2.rst).
+(n) a second rebuild in a scratch clone, with area recovery after the third ECO round,
+    timed by the sign-off command's extraction before the diode stage, where it was
+    stopped (runs/31_rebuild_trial.rst).
 
 Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place.rst,
 04_outline_and_repair.rst, 05_scan_enable_tree.rst, 06_place.rst, 07_port_buffers.rst,
@@ -82,12 +86,16 @@ PASS, 2 h 37 min, byte-identical to the working folder's build),
 routed database with each estimator),
 30_rebuild_1v2.rst (the layout rebuilt from placement on the transition limit and the
 fitted figures: SIGNOFF PASS, utilization 52.22% against 52%),
+31_rebuild_trial.rst and 31_rebuild_trial.patch (a second rebuild in a scratch clone, with
+relative-error placement figures and area recovery: 52.03%, func setup -0.103 ns; not
+kept in the flow),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
 changed; run 26 changed a copy. Run 27 added the diode stage's five diodes to it for
 release 1.1. Run 29 measured release 1.1's first routed database, and run 30 rebuilt the
-layout from placement for release 1.2, which it did not make.
+layout from placement for release 1.2, which it did not make; run 31 tried again in a
+scratch clone and was not kept.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -109,4 +117,5 @@ run  what ran                         result
 29   wire figures fitted, rc-compare  global route estimates: 8 ps bias, 0.203 ns spread
 30   rebuild from placement           SIGNOFF PASS, 30 passed; utilization 52.22%, a miss
 30   own checks, production March     all pass but utilization; SDF runs fixed and rerun
+31   second rebuild, scratch clone    52.03% after recovering 3,253 um2; setup -0.103 ns
 ===  ===============================  ==================================================

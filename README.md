@@ -41,7 +41,9 @@ check and the production March passed but one. The routed standard cells take
 931,428 um2, so the utilization is **52.22% against the 52% target** (`make
 check-utilization` fails). The transition limit and the fitted wire figures took
 10,251 um2 more of repair buffers, and the area that this release may recover does not
-make up for it (run 30).
+make up for it: a second rebuild with placement figures fitted on relative errors, a
+smaller repair margin and a stage that recovers cell sizes reached 52.03% and lost its
+setup slack (-0.103 ns), and was not kept in the flow (run 31).
 **Release 1.1 (commit ba2bc22) therefore stays the handed-off layout**, with its views in
 that commit; `views/` and `runs/signoff.csv` at this commit are the candidate's.
 
@@ -55,6 +57,10 @@ Open:
   0.17 ns under and 0.27 ns over sign-off's, not within the 0.1 ns aimed at (runs 29
   and 30).
 - No `make signoff` from a clean clone was run on this commit, since it is no release.
+- The placement figures read 0.14 ns pessimistic at the endpoints on average; fitted on
+  relative errors they read within 0.05 ns (run 31). That fit, and applying the figures
+  with a corner so that the database keeps the technology's resistances, are in
+  `runs/31_rebuild_trial.patch` for the next rebuild, not in this flow.
 
 ## Release 1.2 candidate
 
