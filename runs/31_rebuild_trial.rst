@@ -15,8 +15,8 @@ Changes, each from a cause that run 30 measured
   figures, which were a plain least-squares fit that the long nets set. Signal wires
   became 0.192 fF and 1.58 ohm a micron (run 29's 0.206 and 1.39). On release 1.1's
   first routed database the placement estimates' mean error at the endpoints went from
-  -0.138 ns to between +0.018 and -0.048 ns (two trials of the figures with
-  ``flow/rc_compare.tcl``; the one adopted lies between them).
+  -0.138 ns to +0.010 ns, and their worst slack from 0.136 to 0.065 ns under sign-off's
+  (``flow/rc_compare.tcl``, placement case, against the sign-off extraction).
 - **Figures kept out of the database.** ``apply_fitted_rc`` names the corner in every
   session, so that ``set_layer_rc`` leaves the layers' resistances as the technology LEF
   gives them (run 30, Layer resistances in the database).

@@ -58,7 +58,7 @@ Open:
   and 30).
 - No `make signoff` from a clean clone was run on this commit, since it is no release.
 - The placement figures read 0.14 ns pessimistic at the endpoints on average; fitted on
-  relative errors they read within 0.05 ns (run 31). That fit, and applying the figures
+  relative errors they read 0.010 ns optimistic (run 31). That fit, and applying the figures
   with a corner so that the database keeps the technology's resistances, are in
   `runs/31_rebuild_trial.patch` for the next rebuild, not in this flow.
 
