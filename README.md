@@ -88,7 +88,8 @@ What changed from release 1.1, and why:
   (run 30).
 
 Figures of the candidate against release 1.1 (runs 27 and 30, the sign-off command's
-timing):
+timing). The candidate was built from the flow of commit 03e9060, which later commits
+leave as it is; their changes to the own checks do not touch the layout:
 
 | figure | release 1.1 | candidate |
 |---|---|---|
@@ -103,6 +104,7 @@ timing):
 | power, func window (typical) | 68.12 mW | 68.41 mW |
 | static IR, func window (typical) | 0.455% | 0.458% |
 | static IR, shift, at 1.25 times (typical, LEF resistances) | 0.867% VDD, 0.802% VSS | 0.886% VDD, 0.816% VSS |
+| static IR, worst corner: func / shift at 1.25 times (slow) | 0.463% / 1.133% (run 20, platform resistances) | 0.466% / 0.955% (LEF resistances) |
 | scan chains | 876 and 875 flops | 876 and 875 flops |
 | diodes placed by the diode stage | 5 | 3 |
 
