@@ -6,14 +6,14 @@ fabric. It holds the L1 caches and register files of both cores and tests them w
 cores run. These notes give what the chip must provide around it. The ports and their
 behaviour are specified in the Barometer-OST interface.
 
-The handed-off layout is release 1.1 (commit ba2bc22), and the figures below are its own.
-Take its views from that commit. The views in ``views/`` at later commits are those of the
-release 1.2 candidate, a layout rebuilt with a transition limit of 1.263 ns and not handed
-off (README, Status). Its pins, outline, grid and scan chains are release 1.1's, and its
-timing views are characterized on the platform's standard-cell Liberty (revision 0.1.3),
-which the sign-off command reads, where release 1.1's were characterized on the kit's
-revision 0.1.4. Its diode stage placed three diodes, beside ``A_ADDR[4]`` and ``A_ADDR[5]``
-of ``u_icache_data0.u_macro`` and beside the input of ``place24265``.
+The handed-off layout is release 1.2, and the views in ``views/`` are its own. Release 1.2
+rebuilt the layout of release 1.1 (commit ba2bc22) from placement: every net is held to a
+transition limit of 1.263 ns in both modes, and the flow's wire figures are fitted to the
+sign-off extraction (README, Release 1.2). Its pins, outline, grid and scan chains are
+release 1.1's. Its timing views are characterized on the platform's standard-cell Liberty
+(revision 0.1.3), which the sign-off command reads, where release 1.1's were characterized
+on the kit's revision 0.1.4. Figures below that were not measured again on release 1.2 name
+the run that made them. Release 1.1's views stay in its commit.
 
 Outline and edges
 -----------------
@@ -97,8 +97,9 @@ upward. The block's ``ring_clk`` input already has a diode inside the block.
 Inside the block, the kit's antenna deck and the sign-off antenna check pass every net,
 and so does the strict reading of the deck (``make antenna-strict``), in which a gate
 counts as protected at a metal level only where a contacted diffusion of more than
-0.16 um2 joins its net by that level. The strict reading of release 1.0 flagged five
-gates, and release 1.1 adds a diode beside each:
+0.16 um2 joins its net by that level. The flow's diode stage reads the routed layout that
+way and places a diode beside each sink pin that it flags: five in release 1.1, and in
+release 1.2 these three (run 32):
 
 .. list-table::
    :header-rows: 1
@@ -108,20 +109,14 @@ gates, and release 1.1 adds a diode beside each:
      - Sink pin
      - Origin (um)
    * - ``strict_diode_0``
-     - ``A_ADDR[7]`` of ``u_dcache_data0.u_macro``
-     - (1943.52, 1141.56)
+     - ``A_ADDR[0]`` of ``u_slice_signature.u_macro``
+     - (650.40, 139.86)
    * - ``strict_diode_1``
-     - ``A_ADDR[1]`` of ``u_icache_data0.u_macro``
-     - (213.60, 1141.56)
+     - ``A_ADDR[5]`` of ``u_slice_table.u_macro``
+     - (223.20, 139.86)
    * - ``strict_diode_2``
-     - ``A_ADDR[5]`` of ``u_icache_data0.u_macro``
-     - (223.20, 1141.56)
-   * - ``strict_diode_3``
-     - ``A_ADDR[7]`` of ``u_icache_tag0.u_macro``
-     - (620.16, 1141.56)
-   * - ``strict_diode_4``
-     - ``CLK`` of the register-file flop ``u_register_file0.g_row[22].stored[30]``
-     - (1184.64, 646.38)
+     - ``A_DIN[7]`` of ``u_slice_table.u_macro``
+     - (91.68, 139.86)
 
 The LEF gives ``clk``, ``ring_clk`` and ``scan_clk`` as signal pins. The Liberty views
 declare them as clocks, so read the views before building the chip's clock trees.
@@ -260,8 +255,8 @@ The table gives each tap (the centre of its 6 x 6 um landing on TopMetal1, in um
 block's origin) and the current it carries at each mode's peak. The fast corner draws the
 most current in both modes. Functional currents come from the sign-off command's IR
 analysis of the workload window and shift currents from the project's shift-mode
-analysis, all recorded in run 20 and summed for each tap by ``scripts/tap_currents.py`` and
-``scripts/check_ir_shift.py --currents``.
+analysis, all recorded in run 32 (``make power-corners`` and the record run) and summed for
+each tap by ``scripts/tap_currents.py`` and ``scripts/check_ir_shift.py --currents``.
 
 .. list-table::
    :header-rows: 2
@@ -284,93 +279,93 @@ analysis, all recorded in run 20 and summed for each tap by ``scripts/tap_curren
    * - VDD south west
      - 357.2
      - 12.34
-     - 9.88
-     - 10.91
-     - 17.13
-     - 19.20
+     - 9.40
+     - 10.37
+     - 14.69
+     - 16.36
    * - VDD north west
      - 357.2
      - 1344.68
-     - 9.40
-     - 10.41
-     - 13.37
-     - 15.06
+     - 8.99
+     - 9.95
+     - 12.62
+     - 14.12
    * - VDD south middle
      - 1113.2
      - 12.34
-     - 10.34
-     - 11.39
-     - 15.17
-     - 16.72
+     - 9.78
+     - 10.76
+     - 16.09
+     - 17.71
    * - VDD north middle
      - 1113.2
      - 1345.09
-     - 11.99
-     - 13.19
-     - 16.04
-     - 17.63
+     - 11.25
+     - 12.37
+     - 17.80
+     - 19.52
    * - VDD south east
      - 1818.8
      - 12.34
-     - 7.74
-     - 8.53
-     - 11.72
-     - 13.08
+     - 7.36
+     - 8.10
+     - 12.76
+     - 14.16
    * - VDD north east
      - 1818.8
      - 1344.68
-     - 7.42
-     - 8.17
-     - 14.43
-     - 16.26
+     - 7.07
+     - 7.78
+     - 12.63
+     - 14.12
    * - VSS south west
      - 382.4
      - 12.34
-     - 9.57
-     - 10.57
-     - 15.68
-     - 17.61
+     - 9.09
+     - 10.04
+     - 14.20
+     - 15.82
    * - VSS north west
      - 382.4
      - 1344.68
-     - 9.52
-     - 10.54
-     - 13.26
-     - 14.96
+     - 9.10
+     - 10.07
+     - 12.65
+     - 14.17
    * - VSS south middle
      - 1088.0
      - 11.93
-     - 10.05
-     - 11.07
-     - 15.07
-     - 16.60
+     - 9.47
+     - 10.42
+     - 15.60
+     - 17.15
    * - VSS north middle
      - 1088.0
      - 1344.68
-     - 12.06
-     - 13.27
-     - 16.80
-     - 18.44
+     - 11.45
+     - 12.59
+     - 18.10
+     - 19.83
    * - VSS south east
      - 1793.6
      - 11.93
-     - 7.80
-     - 8.59
-     - 12.02
-     - 13.41
+     - 7.37
+     - 8.11
+     - 12.81
+     - 14.21
    * - VSS north east
      - 1793.6
      - 1344.68
-     - 7.76
-     - 8.55
-     - 15.01
-     - 16.91
+     - 7.35
+     - 8.09
+     - 13.23
+     - 14.80
 
-Each rail carries 56.8 mA in all (68.1 mW) in the functional workload at the typical
-corner and 62.6 mA (82.6 mW) at the fast corner, and 87.9 mA (105.4 mW) and 98.0 mA
-(129.3 mW) in shift. The worst drop inside the block is 1.133% of the supply on ``VSS``
-in shift mode at the slow corner (1.42% at 1.25 times the peak), and 0.463% in the
-functional workload. The Barometer-OST specification, Supply current and static drop,
+Each rail carries 53.8 mA in all (64.6 mW) in the functional workload at the typical
+corner and 59.3 mA (78.3 mW) at the fast corner, and 86.6 mA (104 mW) and 96.0 mA
+(127 mW) in shift. The worst drop inside the block is 0.763% of the supply on ``VDD``
+in shift mode at the slow corner (0.953% at 1.25 times the peak), and 0.448% in the
+functional workload (slow corner). The Barometer-OST specification, Supply current and static drop,
 gives every corner.
 
 Hand-off views
@@ -424,7 +419,8 @@ typical corner three times.
 
 Each timing view is written by OpenSTA's ``write_timing_model`` in a session of its own, from
 the final database with that corner's SPEF and the mode's SDC. Note the following when you
-time the block with them:
+time the block with them (the figures in these notes were measured on release 1.1's views,
+run 21, and not again on release 1.2's):
 
 * The arcs contain no derate, no clock uncertainty and no driving cell at the block's pins.
   Apply your own derate and uncertainty as for any other cell.
@@ -456,7 +452,8 @@ lies within 5 ps of flat timing. Both sides read the same parasitics, so the acc
 extraction does not enter, and the setup and hold arcs agree to within 0.05 ps. What remains
 is the clock-to-output table, which a timer interpolates linearly between the seven load
 points of the kit's driver, where flat timing reduces the RC net of the port. That gave at
-most 0.7 ps at every corner. A slow view written from the typical SPEF misses by up to 0.24
+most 0.7 ps at every corner on release 1.1 (run 27); release 1.2's views pass the same
+check (run 32). A slow view written from the typical SPEF misses by up to 0.24
 ns, so the 5 ps limit still tells a view of the wrong corner or parasitics apart by a wide
 margin.
 
@@ -488,9 +485,9 @@ What was not checked
   four windows across the edges rather than the whole die.
 * ``barometer_pg.v`` has not been through LVS or simulation. ``make check-pg`` holds it to
   ``barometer.v``, the netlist that LVS and the gate-level simulations read: the same ports
-  apart from ``VDD`` and ``VSS``, the same 185,923 instances with the same signal
-  connections, and each of the 371,857 supply pins that the cells' and macros' LEFs declare
-  on its rail (run 24).
+  apart from ``VDD`` and ``VSS``, the same 186,405 instances with the same signal
+  connections, and each of the 372,821 supply pins that the cells' and macros' LEFs declare
+  on its rail (run 32).
 * The Liberty views have been read by OpenSTA and Yosys only. Their setup and hold arcs do
   not follow the slew at the pins.
 * The shift views hold no insertion delay for ``scan_clk`` and need the chip's shift

@@ -808,7 +808,11 @@ and fast views.
 
 Hold buffers must stay under 8% of the cell area. Clock skew must stay within 0.6 ns in
 the core domain and in each shift group. The tree is built in func mode, and the SRAM
-clock pins are joined to the register tree after it is built. The three group trees are
+clock pins are joined to the register tree after it is built. Its trunk is built of
+``sg13g2_buf_8`` at most 100 um apart under an ``sg13g2_buf_16`` root, and its leaves,
+each driving up to eight clock pins within 60 um, of ``sg13g2_buf_4``; the root of each of
+the 64 gated register-file row trees is an ``sg13g2_buf_8``. Release 1.1 had ``buf_8``
+leaves and ``buf_16`` roots throughout, which is 8,100 um2 more for the same skew (run 32). The three group trees are
 then aligned by delay cells on the ``clk`` inputs of the group-0 and group-2 multiplexers.
 The ring stations reach group 2 through a multiplexer and a short tree of their own, and
 that branch is balanced against the core group-2 tree by delay cells on the ``shift_clk2``
@@ -828,7 +832,7 @@ slower one also makes a path slow, open to noise and wasteful of short-circuit c
 The limit stands in the port constraints that both modes read
 (``set_max_transition 1.263 [current_design]``). Every repair step therefore holds the
 nets to it: ``repair_design`` in placement, after the clock tree, at global route (with
-a 20% margin) and in each timing ECO round (10%, with the third round buffering any net
+a 10% margin) and in each timing ECO round (10%, with the third round buffering any net
 left over). The sign-off command's electrical check holds every net to it, and the
 configuration's ``max_slew_ns = 1.263`` makes that check fail if an SDC does not set
 the limit. The clock nets come under the same limit but lie far below it: the clock tree
@@ -853,7 +857,9 @@ routed database with unit figures, so that each net's estimate reads as its leng
 each layer and its vias. The fit then finds, with least squares and no negative
 coefficient, the figures that turn those lengths into each net's total capacitance
 (ground and coupling) and total resistance in the sign-off SPEF of each corner, whose
-capacitance unit carries the corner's scaling (1.12 slow, 0.88 fast):
+capacitance unit carries the corner's scaling (1.12 slow, 0.88 fast). Each stage applies
+them to each of its corners by name, so that ``set_layer_rc`` leaves the database's layer
+resistances as the technology LEF gives them:
 
 - global route estimates (``set_layer_rc`` for each corner): the capacitance and
   resistance of a micron of Metal2 to Metal5 and the resistance of a via of Via1 to Via4,
@@ -861,11 +867,14 @@ capacitance unit carries the corner's scaling (1.12 slow, 0.88 fast):
   its Metal2 length is 1.82 times the routed length and the fitted Metal2 capacitance
   (0.117 fF/um at the slow corner) lies below the routed wires' own (0.159 fF/um);
 - placement estimates (``set_wire_rc``): the capacitance and resistance of a micron of
-  Steiner tree, for signal and clock nets apart (0.206 and 0.185 fF/um at the slow
-  corner).
+  Steiner tree, for signal and clock nets apart (0.192 and 0.181 fF/um, 1.58 and
+  1.80 ohm/um at the slow corner). Here each net is weighted by the inverse of its
+  extracted capacitance or resistance, so that every net's relative error counts alike:
+  a plain fit let the long nets set the figure (0.206 fF/um), and the estimates read
+  0.14 ns pessimistic at the endpoints on average.
 
 The release 1.2 figures were fitted on release 1.1's first routed database (57,967
-nets). Their totals come within 2.6% (global route) and 3.2% (placement) of the extracted
+nets). Their totals come within 2.6% (global route) and 4.0% (placement) of the extracted
 capacitance; a net in the largest tenth differs by 9% at the median. The same fit on the
 routed wires' own lengths, which the report keeps for the record, gives 0.159 to
 0.207 fF/um and 0.44 ohm/um on Metal2 to Metal5 and 20.1 ohm a cut, where the platform's
@@ -892,11 +901,16 @@ On that database, in func mode at the slow corner (``make rc-compare``, run 29):
      - +0.095
      - -0.020
      - 0.275
-   * - placement estimates, flow Liberty, fitted figures
+   * - placement estimates, flow Liberty, plain fit (run 30's flow)
      - -0.838
      - -0.136
      - -0.138
      - 0.303
+   * - placement estimates, flow Liberty, fit on relative errors (this flow, run 32)
+     - -0.767
+     - -0.065
+     - +0.010
+     - 0.308
    * - global route estimates, flow Liberty, fitted figures
      - -0.874
      - -0.172
@@ -915,7 +929,8 @@ figures had none either, but only because the kit's slower Liberty cancelled the
 platform's light wires (the same estimates with the platform's Liberty read 0.093 ns
 optimistic). The worst slack of an estimate is its most pessimistic endpoint, so with a
 spread of 0.2 ns it reads below sign-off's: 0.17 ns on this database, outside the
-0.1 ns aimed at. The placement fit reads 0.14 ns pessimistic on average.
+0.1 ns aimed at. The placement figures fitted on relative errors read 10 ps optimistic on
+average and 0.065 ns under sign-off at the worst endpoint.
 
 The release 1.1 flow read -0.169 ns at global route and the sign-off command -0.702 ns
 after detailed routing. Most of that gap is not in the parasitics: the shift-mode hold

@@ -84,10 +84,30 @@ if {$mode eq "func"} {
 
   # Build the tree
   # The kit's fanout limit of 8 binds clock nets too, so a leaf drives at
-  # most 8 sinks and buffers stand at most 100 um apart on the trunk.
+  # most 8 sinks and buffers stand at most 100 um apart on the trunk. The
+  # leaves are sg13g2_buf_4: a leaf drives up to 8 clock pins within 60 um,
+  # a few tens of fF, where a buf_4 gives the slew of a buf_8 at twice the
+  # load. Left to itself the builder takes the trunk's buf_8 for the leaves
+  # as well, 6,800 um2 more area for no slew or skew gained (run 32).
   clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -dont_use_dummy_load
+
+  # Give each clock gate's tree a root of the trunk's size
+  # The builder puts its root buffer at the top of every clock net, the 64
+  # register-file rows' gated clocks too. There the root drives two trunk
+  # buffers a few tens of um away, and a buf_16's input loads the clock
+  # gate twice as much as a buf_8's.
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_s?lgcp_\d$} [[[$driver getInst] getMaster] getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr resized
+  }
+  log "gave $resized gated tree roots sg13g2_buf_8"
 
   # Hang each SRAM clock on the nearest leaf of its own tree that has a spare load
   foreach {pin root} $sram_clocks {

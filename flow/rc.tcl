@@ -10,29 +10,34 @@ set ::fitted_rc {
   slow {
     layers {Metal1 {0.000000e+00 0.000000e+00} Metal2 {7.426180e-04 1.172888e-04} Metal3 {5.489847e-04 1.789786e-04} Metal4 {4.731447e-04 1.902349e-04} Metal5 {5.330828e-04 2.065329e-04}}
     vias {Via1 1.434736e-02 Via2 1.407666e-02 Via3 1.568466e-02 Via4 1.843859e-02}
-    signal {1.390415e-03 2.061861e-04}
-    clock {1.757774e-03 1.846025e-04}
+    signal {1.584265e-03 1.919636e-04}
+    clock {1.801078e-03 1.808673e-04}
   }
   typ {
     layers {Metal1 {0.000000e+00 0.000000e+00} Metal2 {7.426180e-04 1.047221e-04} Metal3 {5.489847e-04 1.598023e-04} Metal4 {4.731447e-04 1.698526e-04} Metal5 {5.330828e-04 1.844043e-04}}
     vias {Via1 1.434736e-02 Via2 1.407666e-02 Via3 1.568466e-02 Via4 1.843859e-02}
-    signal {1.390415e-03 1.840947e-04}
-    clock {1.757774e-03 1.648236e-04}
+    signal {1.584265e-03 1.713965e-04}
+    clock {1.801078e-03 1.614886e-04}
   }
   fast {
     layers {Metal1 {0.000000e+00 0.000000e+00} Metal2 {7.426180e-04 9.215548e-05} Metal3 {5.489847e-04 1.406260e-04} Metal4 {4.731447e-04 1.494703e-04} Metal5 {5.330828e-04 1.622758e-04}}
     vias {Via1 1.434736e-02 Via2 1.407666e-02 Via3 1.568466e-02 Via4 1.843859e-02}
-    signal {1.390415e-03 1.620033e-04}
-    clock {1.757774e-03 1.450448e-04}
+    signal {1.584265e-03 1.508316e-04}
+    clock {1.801078e-03 1.421100e-04}
   }
 }
 
-# Apply the fit: with no argument, the named corner's figures to the
-# session's only corner; with pairs of session corner and fitted corner,
-# each to its own corner.
+# Apply the fit: with no argument, the named corner's figures to each of
+# the session's corners; with pairs of session corner and fitted corner,
+# each to its own corner. The figures go to the estimators only: named with
+# its corner, set_layer_rc leaves the database's layer resistances as the
+# technology gives them.
 proc apply_fitted_rc {args} {
   if {[llength $args] == 1} {
-    set pairs [list {} [lindex $args 0]]
+    set pairs {}
+    foreach scene [sta::scenes] {
+      lappend pairs $scene [lindex $args 0]
+    }
   } else {
     set pairs $args
   }
@@ -41,7 +46,7 @@ proc apply_fitted_rc {args} {
       error "apply_fitted_rc: no fit for corner $fitted"
     }
     set fit [dict get $::fitted_rc $fitted]
-    set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set option [list -corner $corner]
     dict for {layer rc} [dict get $fit layers] {
       set_layer_rc {*}$option -layer $layer -resistance [lindex $rc 0] -capacitance [expr {max([lindex $rc 1], 1e-10)}]
     }

@@ -40,13 +40,16 @@ if {$step eq "global"} {
   global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
   # Repair func timing on routed estimates
-  # Setup is repaired to 0.2 ns of margin, and slew and capacitance to 20%,
-  # since the extracted detailed route came out 0.3 ns worse than these
-  # estimates on the first pass and broke a few limits.
+  # Setup is repaired to 0.2 ns of margin, since the shift-mode hold repair
+  # and detailed routing take some of it. Slew and capacitance get 10%: the
+  # fitted figures carry no bias against the sign-off extraction, and 10%
+  # covers the median net's error (runs 29 and 31). With the platform's
+  # figures the margin was 20%, and the extracted route still broke a few
+  # limits.
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.2
   repair_timing -hold -hold_margin 0.08
   global_route -start_incremental

@@ -262,9 +262,15 @@ def main():
         for kind, chosen in (("signal", ~clock), ("clock", clock)):
             if not chosen.any():
                 fail(f"{corner}: no routed {kind} net")
+            # Each net's relative error counts alike: the Steiner tree misses
+            # short nets' routes by the most, and a plain fit let the long
+            # nets set the figure, which read 0.14 ns pessimistic on average
+            # at the endpoints (runs 29 and 31).
             column = steiner[chosen][:, None]
-            c_wire = nnls(column, capacitance[chosen])[0]
-            r_wire = nnls(column, resistance[chosen])[0]
+            weight = 1 / numpy.sqrt(numpy.maximum(capacitance[chosen], 1e-4))
+            c_wire = nnls(column * weight[:, None], capacitance[chosen] * weight)[0]
+            weight = 1 / numpy.sqrt(numpy.maximum(resistance[chosen], 1.0))
+            r_wire = nnls(column * weight[:, None], resistance[chosen] * weight)[0]
             if c_wire <= 0 or r_wire <= 0:
                 fail(f"{corner}: no {kind} wire figure fitted")
             wire[kind] = (r_wire, c_wire)
@@ -304,12 +310,17 @@ def main():
 
 
 PROC = """\
-# Apply the fit: with no argument, the named corner's figures to the
-# session's only corner; with pairs of session corner and fitted corner,
-# each to its own corner.
+# Apply the fit: with no argument, the named corner's figures to each of
+# the session's corners; with pairs of session corner and fitted corner,
+# each to its own corner. The figures go to the estimators only: named with
+# its corner, set_layer_rc leaves the database's layer resistances as the
+# technology gives them.
 proc apply_fitted_rc {args} {
   if {[llength $args] == 1} {
-    set pairs [list {} [lindex $args 0]]
+    set pairs {}
+    foreach scene [sta::scenes] {
+      lappend pairs $scene [lindex $args 0]
+    }
   } else {
     set pairs $args
   }
@@ -318,7 +329,7 @@ proc apply_fitted_rc {args} {
       error "apply_fitted_rc: no fit for corner $fitted"
     }
     set fit [dict get $::fitted_rc $fitted]
-    set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set option [list -corner $corner]
     dict for {layer rc} [dict get $fit layers] {
       set_layer_rc {*}$option -layer $layer -resistance [lindex $rc 0] -capacitance [expr {max([lindex $rc 1], 1e-10)}]
     }

@@ -46,6 +46,13 @@ class CellNets:
         cell = layout.cell(name)
         if cell is None:
             raise LookupError(f"the GDS has no cell {name}")
+        # Extract the cell flat
+        # Probed hierarchically, a gate's net is the one of the lowest
+        # subcell that holds the gate, and a net that reaches its pin only
+        # through another subcell's shapes came out without one: the gate
+        # behind A_DIN[7] of the 256x32 macro traced to no pin (run 32).
+        # Flat, the macro's extraction takes about 10 s.
+        cell.flatten(True)
         self.layout = layout
         self.l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, cell, []))
         self.layers = {layer: self.l2n.make_layer(layout.layer(number, 0), layer) for layer, number in LAYERS}
