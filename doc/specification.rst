@@ -753,7 +753,10 @@ The transition limit of release 1.2 takes that headroom. Rebuilt from placement 
 limit and the fitted wire figures, the routed standard cells came to 931,428 um2, which
 gives 52.22% (run 30): about 10,000 um2 more of repair buffers than release 1.1's, against
 the 2,424 um2 that 52% left release 1.1. A second rebuild that also recovered cell
-sizes after the timing ECO reached 52.03% and lost its setup slack (run 31).
+sizes after the timing ECO reached 52.03% and lost its setup slack (run 31). The third,
+with clock-tree leaves of ``sg13g2_buf_4`` and placement figures fitted on relative
+errors, came to 921,603 um2 and 51.88% with every slack positive (run 32); release 1.2
+is that layout.
 
 North and south pins alternate between Metal2 and Metal4 on the 0.48 um grid, so a gap
 takes two pins for each 0.96 um. With the fixed outline the gaps that port signals cross
@@ -812,8 +815,10 @@ clock pins are joined to the register tree after it is built. Its trunk is built
 ``sg13g2_buf_8`` at most 100 um apart under an ``sg13g2_buf_16`` root, and its leaves,
 each driving up to eight clock pins within 60 um, of ``sg13g2_buf_4``; the root of each of
 the 64 gated register-file row trees is an ``sg13g2_buf_8``. Release 1.1 had ``buf_8``
-leaves and ``buf_16`` roots throughout, which is 8,100 um2 more for the same skew (run 32). The three group trees are
-then aligned by delay cells on the ``clk`` inputs of the group-0 and group-2 multiplexers.
+leaves and ``buf_16`` roots throughout; rebuilt that way, the trees took 52,376 um2
+against 44,471 um2 with the smaller cells (runs 30 and 32), and both keep the skew within
+its target. The three group trees are then aligned by delay cells on the ``clk`` inputs
+of the group-0 and group-2 multiplexers.
 The ring stations reach group 2 through a multiplexer and a short tree of their own, and
 that branch is balanced against the core group-2 tree by delay cells on the ``shift_clk2``
 input of the ring multiplexer.

@@ -30,6 +30,12 @@ run  design  die, um      stage    func WNS  func TNS  hold      overflow  DRC  
 30   RTL     2176 x 1360  routed   -0.189    -0.7      +0.05     0         0 (d)    (l)
 30   RTL     2176 x 1360  diodes   +0.149    0.00      +0.047    0         (m)      931,428
 31   RTL     2176 x 1360  recover  -0.103    not read  +0.054    0         0 (d)    925,743 (n)
+32   RTL     2176 x 1360  placed   not read  not read  not read  not run   not run  866,621
+32   RTL     2176 x 1360  groute   +0.059    0.00      +0.080    0         not run  not read
+32   RTL     2176 x 1360  routed   -0.52     not read  +0.05     0         0 (d)    (l)
+32   RTL     2176 x 1360  diodes   +0.177    0.00      +0.050    0         (o)      921,603
+33   RTL     2176 x 1360  diodes   +0.177    0.00      +0.050    0         (p)      921,603
+34   RTL     2176 x 1360  diodes   +0.177    0.00      +0.050    0         (q)      921,603
 ===  ======  ===========  =======  ========  ========  ========  ========  =======  ===========
 
 (a) measured after the repair_timing trial on that database.
@@ -60,6 +66,14 @@ run  design  die, um      stage    func WNS  func TNS  hold      overflow  DRC  
 (n) a second rebuild in a scratch clone, with area recovery after the third ECO round,
     timed by the sign-off command's extraction before the diode stage, where it was
     stopped (runs/31_rebuild_trial.rst).
+(o) release 1.2: the third rebuild from placement, with clock-tree leaves of
+    ``sg13g2_buf_4`` and relative-error placement figures; SIGNOFF PASS, utilization
+    51.88% (runs/32_rebuild_clock_leaves.rst). Its routed row is the sign-off command's
+    extraction of ``5_route.odb``, read in the first ECO round.
+(p) release 1.2 rebuilt from nothing in the working folder of a new machine, byte for
+    byte in views and picture with run 32, and its release run (runs/33_release_1v2.rst).
+(q) ``make signoff`` from a clean clone of release 1.2, compared with run 33's build
+    (runs/34_clean_release_1v2.rst).
 
 Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place.rst,
 04_outline_and_repair.rst, 05_scan_enable_tree.rst, 06_place.rst, 07_port_buffers.rst,
@@ -89,13 +103,18 @@ fitted figures: SIGNOFF PASS, utilization 52.22% against 52%),
 31_rebuild_trial.rst and 31_rebuild_trial.patch (a second rebuild in a scratch clone, with
 relative-error placement figures and area recovery: 52.03%, func setup -0.103 ns; not
 kept in the flow),
+32_rebuild_clock_leaves.rst (the third rebuild, with smaller clock-tree cells: SIGNOFF
+PASS, 51.88%; release 1.2), 33_release_1v2.rst (release 1.2 rebuilt on a new machine and
+its release run), 34_clean_release_1v2.rst (``make signoff`` from a clean clone of
+release 1.2),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
 changed; run 26 changed a copy. Run 27 added the diode stage's five diodes to it for
 release 1.1. Run 29 measured release 1.1's first routed database, and run 30 rebuilt the
-layout from placement for release 1.2, which it did not make; run 31 tried again in a
-scratch clone and was not kept.
+layout from placement, which missed the utilization target; run 31 tried again in a
+scratch clone and was not kept. Run 32 rebuilt it a third time, and that layout is
+release 1.2; runs 33 and 34 rebuilt it from the release commit.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -118,4 +137,9 @@ run  what ran                         result
 30   rebuild from placement           SIGNOFF PASS, 30 passed; utilization 52.22%, a miss
 30   own checks, production March     all pass but utilization; SDF runs fixed and rerun
 31   second rebuild, scratch clone    52.03% after recovering 3,253 um2; setup -0.103 ns
+32   third rebuild, smaller clock     SIGNOFF PASS; utilization 51.88%; release 1.2
+     tree cells
+33   release 1.2, --release           SIGNOFF PASS, 31 passed; views and picture equal
+33   own checks, production March     all pass; 12 of 12 faults; slow and fast SDF pass
+34   make signoff, clean clone        SIGNOFF PASS, 30 passed; byte-identical layout
 ===  ===============================  ==================================================

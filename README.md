@@ -12,10 +12,10 @@ built in IHP SG13G2 for 120 MHz, with staggered-clock scan in three groups.
 ![Routed layout](runs/barometer_final.png)
 
 The picture (drawn by `flow/picture.py` at 3 um a pixel, fill cells left out) shows the
-routed layout that this commit's flow builds, the release 1.2 candidate (run 30), which is
-not handed off: the instruction cache's four macros in the north-west corner,
-the data cache's in the north-east corner, the three scheduler macros along the south
-edge, and the flops coloured by scan group (blue 0, red 1, green 2).
+routed layout of release 1.2 (run 32), which this commit's flow builds: the instruction
+cache's four macros in the north-west corner, the data cache's in the north-east corner,
+the three scheduler macros along the south edge, and the flops coloured by scan group
+(blue 0, red 1, green 2).
 
 ## Status
 
@@ -23,46 +23,39 @@ The RTL is frozen, and the die is fixed at 2,176 x 1,360 um (2,959,360 um2, the 
 goal of the specification's limits). Run 12 took the frozen RTL to a routed GDS with three
 rounds of a timing ECO on the sign-off command's own parasitics. Release 1.0 (commit
 cb14d36) handed off that layout after its release run (run 23) and a `make signoff` from a
-clean clone (run 24) both gave **SIGNOFF PASS**.
+clean clone (run 24) both gave **SIGNOFF PASS**. Release 1.1 (commit ba2bc22) added a diode
+stage and antenna figures in the abstract to that layout (runs 27 and 28).
 
-Release 1.1 (commit ba2bc22) is an ECO on that layout. A diode stage after the third
-timing ECO round places a diode at each gate that a strict reading of the kit's antenna
-deck flags (five gates), and the abstract carries antenna figures on every signal pin.
-The RTL, constraints, outline and timing targets are those of release 1.0. Its release run
-in the working folder gave **SIGNOFF PASS**, and every own check and the production March
-passed (run 27). `make signoff` from a clean clone of the release commit gave **SIGNOFF
-PASS** too and rebuilt the layout byte for byte (run 28).
+**Release 1.2 (commit 412aa84) is the handed-off layout.** It holds every data net to a
+transition limit of 1.263 ns in both modes, and its flow estimates wires with figures
+fitted to the sign-off command's extraction; the layout was rebuilt from placement on
+them. Its release run in the working folder gave **SIGNOFF PASS**, and every own check
+and the production March passed (run 33); `make signoff` from a clean clone of the release
+commit gave **SIGNOFF PASS** and rebuilt the layout byte for byte (run 34).
 
-Release 1.2 is not made. This commit's flow holds every net to a transition limit of
-1.263 ns in both modes, reads the sign-off command's standard-cell Liberty in every stage,
-and applies wire figures fitted to the sign-off extraction (run 29). It rebuilt the layout
-from placement (run 30): the sign-off command gave **SIGNOFF PASS** on it, and every own
-check and the production March passed but one. The routed standard cells take
-931,428 um2, so the utilization is **52.22% against the 52% target** (`make
-check-utilization` fails). The transition limit and the fitted wire figures took
-10,251 um2 more of repair buffers, and the area that this release may recover does not
-make up for it: a second rebuild with placement figures fitted on relative errors, a
-smaller repair margin and a stage that recovers cell sizes reached 52.03% and lost its
-setup slack (-0.103 ns), and was not kept in the flow (run 31).
-**Release 1.1 (commit ba2bc22) therefore stays the handed-off layout**, with its views in
-that commit; `views/` and `runs/signoff.csv` at this commit are the candidate's.
+Closed in release 1.2: the transition limit, the flow's parasitics fitted to the sign-off
+extraction and applied per corner, and the utilization target. Open, with their runs
+under Results: the global route estimates' worst slack differs from sign-off's by
+0.17 to 0.27 ns, against the 0.1 ns aimed at; the flow's own extraction is not matched to
+the sign-off command's; and the known weaknesses listed there. `signoff/pending` lists
+no open item.
 
-Open:
+## Release 1.2
 
-- The candidate misses the utilization target by 0.22 points (`signoff/pending`,
-  `own:utilization`). Sharing the tie cells or recovering repair buffers would close it,
-  and neither is in this release.
-- The global route estimates agree with the sign-off extraction at the endpoints on
-  average (8 and 10 ps on two routed databases), but the worst slack read on them is
-  0.17 ns under and 0.27 ns over sign-off's, not within the 0.1 ns aimed at (runs 29
-  and 30).
-- No `make signoff` from a clean clone was run on this commit, since it is no release.
-- The placement figures read 0.14 ns pessimistic at the endpoints on average; fitted on
-  relative errors they read 0.010 ns optimistic (run 31). That fit, and applying the figures
-  with a corner so that the database keeps the technology's resistances, are in
-  `runs/31_rebuild_trial.patch` for the next rebuild, not in this flow.
-
-## Release 1.2 candidate
+The release commit is 412aa84. `signoff run signoff/barometer.toml --release` in the
+working folder, with the specification's limits beside it, gave **SIGNOFF PASS
+barometer: 31 passed; not applicable: frozen, levels, faults** on that commit (run 33,
+`runs/33_release_1v2.rst`), the lock check and the rebuilt check of the committed views
+included. The working folder's build started empty on a new machine, and its views and
+layout picture came out byte-identical to those committed from run 32. The project's own
+checks, `make production-march` and `make trial-top` passed on the same layout (run 33).
+`make signoff` from a clean clone of the release commit, with an empty `HOME` and 8
+threads, ran end to end in 3 h 29 min on shared cores and gave **SIGNOFF PASS
+barometer: 30 passed; not applicable: lock, frozen, levels, faults**, the lock check not
+being applicable outside the working folder; every own check and the production March
+passed (run 34, `runs/34_clean_release_1v2.rst`). Its databases, netlists and views are
+byte-identical to the working folder's, its GDS equal apart from dates, and 105 of the
+106 sign-off figures are equal (the other is a wall time).
 
 What changed from release 1.1, and why:
 
@@ -70,48 +63,81 @@ What changed from release 1.1, and why:
   `set_max_transition 1.263 [current_design]`, the slow tables' last index point before
   their 2.507 ns end (the specification, Transition limit). Every repair step holds the
   nets to it, and `signoff/barometer.toml` sets `max_slew_ns = 1.263` so that the
-  sign-off command's electrical check requires it. The slowest data pin at the slow
-  corner went from 2.360 ns to 1.101 ns in both modes (`make slew-report`, run 30).
+  sign-off command's electrical check requires it. The clock nets are held by the clock
+  tree's own target and the clock-pin slew limit of the sign-off command. The slowest
+  data pin at the slow corner went from 2.360 ns to 1.260 ns in both modes (`make
+  slew-report`, run 32).
 - **The sign-off command's Liberty.** The stages and the own checks read the platform's
   standard-cell Liberty (revision 0.1.3), which the sign-off command reads, in place of
   the kit's revision 0.1.4, which read release 1.1's worst path 0.125 ns slower (run 29).
 - **Fitted wire figures.** `flow/rc.tcl` is generated by `make rc-fit`
   (`flow/rc_lengths.tcl`, `scripts/fit_rc.py`) from release 1.1's first routed database
   and the sign-off extraction of each corner. It fits the estimators' own lengths: global
-  route estimates per layer and via, placement estimates per micron of Steiner tree
-  (the specification, Parasitics in the flow). `make rc-compare` measures them.
+  route estimates per layer and via, placement estimates per micron of Steiner tree,
+  fitted on relative errors (the specification, Parasitics in the flow). Each corner gets
+  its figures by name, so the database keeps the technology LEF's layer resistances.
+  Placement, the clock trees and global route read these estimates; the timing ECO
+  rounds, the hand-off SPEF and the Liberty views read the sign-off command's
+  extraction. `make rc-compare` measures the estimators.
+- **Clock-tree cells.** The trees' leaves are `sg13g2_buf_4` and the root of each of
+  the 64 gated register-file trees an `sg13g2_buf_8`, where release 1.1 built the leaves
+  of `buf_8` and those roots of `buf_16`. The trees take 44,471 um2 against 52,376 um2
+  built the old way on the new constraints, and the skew stays within its target
+  (runs 30 and 32).
+- **Repair margins.** The global route repair keeps a 10% slew and capacitance margin
+  (20% in release 1.1).
 - **Own checks.** `scripts/check_ir_shift.py` sets the technology LEF's layer
-  resistances, since the flow's figures overwrite them in the database (release 1.1's
-  shift drop read 0.887% and 1.067% on the platform's figures, 0.867% and 0.802% on the
-  LEF's, run 30). `scripts/write_sdf.tcl` takes an SDF path with one value, and the
-  delay-annotated production runs fail on an `SDF ERROR`, which they had let pass
-  (run 30).
+  resistances (release 1.1's shift drop read 0.887% and 1.067% on the platform's figures,
+  0.867% and 0.802% on the LEF's, run 30). `scripts/write_sdf.tcl` takes an SDF path with
+  one value, and the delay-annotated production runs fail on an `SDF ERROR`, which they
+  had let pass (run 30). `scripts/trace_macro_gate.py` flattens the SRAM cell before it
+  traces a strict antenna marker to its pin (run 32).
 
-Figures of the candidate against release 1.1 (runs 27 and 30, the sign-off command's
-timing). The candidate was built from the flow of commit 03e9060, which later commits
-leave as it is; their changes to the own checks do not touch the layout:
+Three rebuilds led there. The first (run 30) passed the sign-off command at 52.22%
+utilization against the 52% target: the transition limit took about 10,000 um2 more of
+repair buffers. The second (run 31, a scratch clone) recovered cell sizes after the timing
+ECO and reached 52.03% with a setup miss of 0.103 ns, and was not kept. The third (run 32)
+found the clock trees built of cells twice the size their loads need and rebuilt them
+smaller, with the placement figures fitted on relative errors; it reached 51.88% with
+every slack positive.
 
-| figure | release 1.1 | candidate |
+Synthesis did not change: it reads no constraints and no wire figures, and `synth.v` is
+byte-identical to release 1.1's (run 33). The floorplan, outline, macro places, pins, power grid,
+scan groups and chains are those of release 1.1.
+
+Figures of release 1.2 against release 1.1 (the sign-off command's timing, runs 27 and 32;
+run 33's release run gave run 32's figures on a byte-identical layout):
+
+| figure | release 1.1 | release 1.2 |
 |---|---|---|
-| func setup, slow / typical / fast | +0.024 / +1.118 / +1.649 ns | +0.149 / +1.116 / +1.632 ns |
-| func hold, slow / typical / fast | +0.259 / +0.149 / +0.049 ns | +0.182 / +0.110 / +0.047 ns |
-| shift setup, slow | +3.708 ns | +3.721 ns |
-| shift hold, slow / typical / fast | +0.259 / +0.160 / +0.089 ns | +0.252 / +0.151 / +0.076 ns |
-| slowest data pin, slow corner | 2.360 ns | 1.101 ns |
-| clock skew (sign-off) / core and worst group (`check_skew.py`) | 0.405 / 0.395 and 0.336 ns | 0.345 / 0.338 and 0.272 ns |
-| standard cells / utilization | 922,599 um2 / 51.92% | 931,428 um2 / **52.22%** |
-| hold buffers | 0.71% | 0.40% |
-| power, func window (typical) | 68.12 mW | 68.41 mW |
-| static IR, func window (typical) | 0.455% | 0.458% |
-| static IR, shift, at 1.25 times (typical, LEF resistances) | 0.867% VDD, 0.802% VSS | 0.886% VDD, 0.816% VSS |
-| static IR, worst corner: func / shift at 1.25 times (slow) | 0.463% / 1.133% (run 20, platform resistances) | 0.466% / 0.955% (LEF resistances) |
+| func setup, slow / typical / fast | +0.024 / +1.118 / +1.649 ns | +0.177 / +1.164 / +1.650 ns |
+| func hold, slow / typical / fast | +0.259 / +0.149 / +0.049 ns | +0.242 / +0.145 / +0.050 ns |
+| shift setup, slow / typical / fast | +3.708 / +4.735 / +5.299 ns | +3.847 / +4.849 / +5.373 ns |
+| shift hold, slow / typical / fast | +0.259 / +0.160 / +0.089 ns | +0.242 / +0.145 / +0.075 ns |
+| slowest data pin, slow corner | 2.360 ns | 1.260 ns |
+| clock skew (sign-off) / core and worst group (`check_skew.py`) | 0.405 / 0.395 and 0.336 ns | 0.485 / 0.465 and 0.367 ns |
+| standard cells / utilization | 922,599 um2 / 51.92% | 921,603 um2 / 51.88% |
+| hold buffers | 0.71% | 0.53% |
+| power, func window (typical) | 68.12 mW | 64.60 mW |
+| static IR, func window (typical) | 0.455% | 0.441% |
+| static IR, shift, at 1.25 times (typical, LEF resistances) | 0.867% VDD, 0.802% VSS | 0.885% VDD, 0.801% VSS |
+| static IR, worst corner: func / shift at 1.25 times (slow) | 0.463% / 1.133% (run 20, platform resistances) | 0.448% / 0.953% (LEF resistances) |
 | scan chains | 876 and 875 flops | 876 and 875 flops |
 | diodes placed by the diode stage | 5 | 3 |
 
-Run 30 explains each slack below release 1.1's from its path. Engine 0's read-data select,
-release 1.1's worst path, now has +0.238 ns; the worst func path is engine 1's grant
-fan-out to its event register. Releases 1.0 and 1.1 stay buildable: `make signoff` in a
-clone of cb14d36 or ba2bc22 rebuilds each one (runs 24 and 28).
+`runs/33_release_1v2.rst` explains each slack below release 1.1's from its path. Engine
+0's read-data select, release 1.1's worst func path, is no longer the worst; the worst
+func path at the slow corner is engine 1's grant fan-out to its event register, so no RTL
+change is proposed for the select.
+
+The LEF and the six Liberty views in `views/` were rebuilt from the new layout. The
+LEF differs from release 1.1's in its antenna figures only, which moved with the routing
+(`git diff ba2bc22 412aa84 -- views/barometer.lef`).
+`doc/integration.rst` gives the figures that moved for the chip.
+
+Every release stays buildable from its commit: `make signoff` in a clone of cb14d36,
+ba2bc22 or 412aa84 rebuilds release 1.0, 1.1 or 1.2 with its views (runs 24, 28 and
+34). The commits after 412aa84 change records and documents only.
 
 ## Release 1.1
 
@@ -158,8 +184,9 @@ Release 1.0 and 1.1 are not tagged. A clone of the landed history carries no tag
 release commits are the ones named here: cb14d36 for release 1.0 and ba2bc22 for release
 1.1.
 
-The hand-off, written by `make views` into `build/barometer/views/` from the layout of
-release 1.1 (`doc/integration.rst`, Hand-off views, says what each was made from):
+The hand-off, written by `make views` into `build/barometer/views/` from the layout that
+the commit builds (release 1.2 from 412aa84 on, release 1.1 from ba2bc22;
+`doc/integration.rst`, Hand-off views, says what each was made from):
 
 | view | file | made from |
 |---|---|---|
@@ -190,64 +217,66 @@ Release 1.0 stays buildable from its commit.
 
 ## Results
 
-The figures of release 1.1, the handed-off layout (the candidate's are under Release 1.2
-candidate). The known weaknesses that stay open are the last eleven in the
-list below the table.
+The figures of release 1.2, the handed-off layout (release 1.1's are under Release 1.2
+and in its commit). The known weaknesses that stay open are listed below the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, twelve runs on the RTL | pass | pass | run 27 (bench) |
-| same traffic on the RTL and both netlists, port logs | equal | equal, 198,261 lines (`+test=random +seed=7`) | run 17, `make replay-compare` |
-| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | run 27, bench `+test=workload` |
-| idle cycles per word | 14 | 14 | run 27, bench `+test=workload` |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | run 27 (mutants) |
+| bench, twelve runs on the RTL | pass | pass | run 33 (bench) |
+| same traffic on the RTL and both netlists, port logs | equal | equal, 198,261 lines (`+test=random +seed=7`); not run on release 1.2's netlist | run 17, `make replay-compare` |
+| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | run 33, bench `+test=workload` |
+| idle cycles per word | 14 | 14 | run 33, bench `+test=workload` |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | run 33 (mutants) |
 | surviving mutants equal to the design at their ports | proved | 9 of 9 proofs | run 18, `make formal` |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | run 27 (coverage) |
-| bench on the synthesized and final netlists, four starts | pass | pass, 24 of 24 | run 27 (gatesim) |
-| netlists equal to synthesis and RTL (equiv, rtl) | pass | pass | run 27 |
-| crossings, structure, size | pass | pass | run 27 |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | run 33 (coverage) |
+| bench on the synthesized and final netlists, four starts | pass | pass, 24 of 24 | run 33 (gatesim) |
+| netlists equal to synthesis and RTL (equiv, rtl) | pass | pass | run 33 |
+| crossings, structure, size | pass | pass | run 33 |
 | protocol models | no error or deadlock, 5 minutes each | pass, 123 s and 29 s | `make model` (earlier machine) |
-| cells after synthesis, ENGINES = 2, buffers aside | 62,000 (twice the planned 31,000) | 40,261 (46,204 with buffers, 57,801 routed) | run 19, `size_by_unit.py` |
-| macro area | at least 579,800 um2 | 579,854 um2 | run 27 (goals) |
-| die area | 2,959,000 to 2,960,000 um2 | 2,959,360 um2 | run 27 (goals) |
-| utilization, cells and macros over the core | 52% | 51.92% | run 27, `check_utilization.py` |
-| routed setup, func, slow / typical / fast | 0 | +0.024 / +1.118 / +1.649 ns | run 27 (slack) |
-| routed hold, func, slow / typical / fast | 0 | +0.259 / +0.149 / +0.049 ns | run 27 (slack) |
-| routed setup, shift, slow | 0 | +3.708 ns | run 27 (slack) |
-| routed hold, shift, slow / typical / fast | 0 | +0.259 / +0.160 / +0.089 ns | run 27 (slack) |
-| slew, capacitance, fanout, port buffers | none over | none over | run 27 (electrical) |
-| clock skew at the registers (sign-off) | 0.6 ns | 0.405 ns | run 27 (clocks) |
-| skew per domain and shift group | 0.6 ns | 0.395 ns core, 0.336 ns worst group | run 27, `check_skew.py` |
-| largest scan group share | 40% | 37.2% (group 2) | run 16, `check_scan.py` (no flop changed in run 27) |
-| scan chains balanced | within 2% | 876 and 875 flops | run 27, `check_scan.py` |
-| scan shift through every chain, final netlist | pass | pass, 0 wrong bits | run 27, `tests/gate/scan_tb.sv` |
-| no control output unknown after reset (Icarus, four states) | pass | pass | run 27, `tests/gate/reset_tb.v` |
-| hold buffers, share of cell area | 8% | 0.71% | run 27, `check_holdshare.py` |
-| power, func workload window (typical) | none | 68.12 mW | run 27 (power) |
-| static IR drop, func workload window, worst corner | 1.6% at the peak | 0.463% (VDD, slow); 0.455% at typical | runs 20 and 27 (ir) |
-| static IR drop, shift mode, alternating pattern, worst corner | 1.6% at the peak | 1.133% (VSS, slow); 1.067% at typical | runs 20 and 27, `check_ir_shift.py` |
-| routing rules, antennas, grid, placement, macros | clean | pass | run 27 |
-| LVS | clean | pass | run 27 (lvs) |
-| DRC (kit deck) | clean | pass | run 27 (drc) |
-| hand-off views: timing views against flat timing | 5 ps | 0.7 ps worst, every arc | run 27, `make check-views` |
-| committed LEF and Liberty views equal to the rebuilt ones | 1% | pass, 7 of 7 | run 27 (rebuilt) |
-| abstract routed in a trial top, every signal pin | no violation or open | 0 violations, 533 of 533 pins, grid on all 85 supply pins | runs 25 and 27, `make trial-top` |
-| antenna figures on every signal pin of the abstract | present | 533 of 533 (246 gate areas, 287 diffusion areas) | run 27, `check_lef.py` |
-| router's antenna check on the trial top with the abstract | no violation | 0 nets, 246 of 246 block inputs read as gates | run 27, `make trial-top` |
-| production March C- on the final netlist, 13 memories | pass; each injected fault reported | pass; 12 of 12 faults; slow and fast SDF runs pass | run 27, `make production-march` |
-| `make signoff` from a clean clone of the release commit | SIGNOFF PASS | SIGNOFF PASS, 2 h 37 min; layout byte-identical to the working folder's | run 28 |
-| netlist with supply pins against the netlist that LVS reads | equal, every supply pin on its rail | equal; 371,875 supply pins on their rails | run 27, `make check-pg` |
-| antennas, strict reading of the kit's deck (an own check) | no gate over 200 | pass, 0 markers (release 1.0: 5 gates, 200.7 to 254.9) | run 27, `make antenna-strict` |
-| diode stage within its scope | no cell moved, no net's pins changed but the diodes' | pass; 5 diodes, 5 nets rerouted | run 27, `make check-eco-scope` |
+| cells after synthesis, ENGINES = 2, buffers aside | 62,000 (twice the planned 31,000) | 40,259 (46,204 with buffers, 58,357 placed in the final layout) | run 33 (size, figures) |
+| macro area | at least 579,800 um2 | 579,854 um2 | run 33 (goals) |
+| die area | 2,959,000 to 2,960,000 um2 | 2,959,360 um2 | run 33 (goals) |
+| utilization, cells and macros over the core | 52% | 51.88% | run 33, `check_utilization.py` |
+| routed setup, func, slow / typical / fast | 0 | +0.177 / +1.164 / +1.650 ns | run 33 (slack) |
+| routed hold, func, slow / typical / fast | 0 | +0.242 / +0.145 / +0.050 ns | run 33 (slack) |
+| routed setup, shift, slow / typical / fast | 0 | +3.847 / +4.849 / +5.373 ns | run 33 (slack) |
+| routed hold, shift, slow / typical / fast | 0 | +0.242 / +0.145 / +0.075 ns | run 33 (slack) |
+| data-net transition, slow corner, both modes | 1.263 ns | 1.260 ns (`_58182_/A`) | run 33 (electrical), run 32 `make slew-report` |
+| slew, capacitance, fanout, port buffers | none over | none over | run 33 (electrical) |
+| clock skew at the registers (sign-off) | 0.6 ns | 0.485 ns | run 33 (clocks) |
+| clock-pin slew (typical) | 150 ps | 108.1 ps | run 33 (clocks) |
+| skew per domain and shift group | 0.6 ns | 0.465 ns core, 0.367 ns worst group | run 33, `check_skew.py` |
+| largest scan group share | 40% | 37.2% (group 2) | run 33, `check_scan.py` |
+| scan chains balanced | within 2% | 876 and 875 flops | run 33, `check_scan.py` |
+| scan shift through every chain, final netlist | pass | pass, 0 wrong bits | run 33, `tests/gate/scan_tb.sv` |
+| no control output unknown after reset (Icarus, four states) | pass | pass | run 33, `tests/gate/reset_tb.v` |
+| hold buffers, share of cell area | 8% | 0.53% (301 cells) | run 33, `check_holdshare.py` |
+| power, func workload window (typical) | none | 64.60 mW | run 33 (power) |
+| static IR drop, func workload window, worst corner | 1.6% at the peak | 0.448% (slow); 0.441% at typical | runs 32 (`make power-corners`) and 33 (ir) |
+| static IR drop, shift mode, alternating pattern, at 1.25 times, worst corner | 1.6% | 0.953% (slow); 0.885% VDD at typical | runs 32 (`make power-corners`) and 33, `check_ir_shift.py` |
+| routing rules, antennas, grid, placement, macros | clean | pass | run 33 |
+| LVS | clean | pass | run 33 (lvs) |
+| DRC (kit deck) | clean | pass | run 33 (drc) |
+| hand-off views: timing views against flat timing | 5 ps | 0.9 ps worst, every arc | run 33, `make check-views` |
+| committed LEF and Liberty views equal to the rebuilt ones | 1% | pass, 7 of 7; byte-identical | run 33 (rebuilt), `cmp` |
+| abstract routed in a trial top, every signal pin | no violation or open | 0 violations, 533 of 533 pins, grid on all 85 supply pins | run 33, `make trial-top` |
+| antenna figures on every signal pin of the abstract | present | 533 of 533 (246 gate areas, 287 diffusion areas) | run 33, `check_lef.py` |
+| router's antenna check on the trial top with the abstract | no violation | 0 nets, 246 of 246 block inputs read as gates | run 33, `make trial-top` |
+| production March C- on the final netlist, 13 memories | pass; each injected fault reported | pass; 12 of 12 faults; slow and fast SDF runs pass | run 33, `make production-march` |
+| `make signoff` from a clean clone of the release commit | SIGNOFF PASS | SIGNOFF PASS, 3 h 29 min on shared cores; layout byte-identical to the working folder's | run 34 |
+| netlist with supply pins against the netlist that LVS reads | equal, every supply pin on its rail | equal; 372,821 supply pins on their rails | run 33, `make check-pg` |
+| antennas, strict reading of the kit's deck (an own check) | no gate over 200 | pass, 0 markers | run 33, `make antenna-strict` |
+| diode stage within its scope | no cell moved, no net's pins changed but the diodes' | pass; 3 diodes, 3 nets joined, 129 other routes rewritten | run 33, `make check-eco-scope` |
+| flow estimates against sign-off, func WNS at the slow corner, one routed database | within 0.1 ns (an aim) | global route 0.172 ns, placement 0.065 ns (release 1.1's database) | run 32, `make rc-compare` |
 
-Figures come from commit ba2bc22 (the release run of release 1.1, run 27) and from the
-runs that the table names, which are records in `runs/`. Run 27 measures the layout of
-release 1.1, which is run 12's (`runs/12_eco_signoff.rst`, RTL of commit 982e66e) with
-five diodes, and run 28 rebuilt it from a clean clone of ba2bc22. The rows that name an
-earlier run measure run 12's layout: run 16 ran on commit e9a569a, runs 17 to 22 on the
-sources that commits f53cb3b to 63895ab landed, and run 25 on the commit that added the
-trial top. Timing is the sign-off command's, with its own extraction, propagated clocks,
-5% derate and 0.25 ns setup uncertainty.
+Figures come from commit 412aa84 (the release run of release 1.2, run 33) and from the
+runs that the table names, which are records in `runs/`. Run 33 rebuilt run 32's layout
+(`runs/32_rebuild_clock_leaves.rst`, RTL of commit 982e66e) from the release commit,
+byte for byte in its views and picture, and run 34 rebuilt it from a clean clone. Rows
+that name run 32 were measured on the same layout before the release commit. Rows that
+name runs 17 and 18 measured the RTL and run 12's netlists (release 1.0); the RTL has not
+changed since. Timing is the sign-off command's, with its own extraction, propagated
+clocks, 5% derate and 0.25 ns setup uncertainty.
 Power and IR figures rest on the kit's SRAM Liberty views, and the SRAMs' fast view is at
 -55 C where the corner is at -40 C.
 
@@ -274,29 +303,38 @@ Known weaknesses, and what became of the earlier ones:
   the bus), not as the busiest 400 ns of the workload, so its figure follows the random
   draw. The replayable traffic moved it from 70.39 to 68.12 mW, because in the new draw
   the fetch port waits behind the stalled refill.
-- Changed in the release 1.2 candidate: release 1.1's flow read 0.5 ns more setup slack
-  at global route than the sign-off command read after detailed routing. On one routed
+- Closed in release 1.2: release 1.1's constraints left every data net at the library's
+  default slew limit of 2.507 ns (its slowest data pin read 2.360 ns at the slow
+  corner). Both modes now hold every net to 1.263 ns, and the slowest data pin reads
+  1.260 ns (run 32). The repair stops just under the limit, so 3 ps is all the room
+  that the slowest pin keeps; a chip that times the block on other parasitics may read
+  it over.
+- Partly closed in release 1.2: release 1.1's flow read 0.5 ns more setup slack at
+  global route than the sign-off command read after detailed routing. On one routed
   database its estimates were biased only a little, because the kit's Liberty, 0.125 ns
   slower than the sign-off command's, cancelled the platform's light wire figures; most
   of the gap came from the shift-mode hold repair after global route, whose 0.6 ns delay
   cell after `core_if_req` func mode pays for (run 29). The flow now reads the sign-off
-  command's Liberty and fitted wire figures, and its global route estimates carry no bias
-  at the endpoints. Their spread of 0.16 to 0.20 ns remains, so their worst slack still
-  differs from sign-off's by 0.17 to 0.27 ns (runs 29 and 30). The timing ECO reads the
+  command's Liberty and fitted wire figures, and its estimates carry almost no bias at
+  the endpoints (global route -8 ps, placement +10 ps on release 1.1's routed database,
+  run 32). Their spread of 0.16 to 0.31 ns remains, so the worst slack that they read
+  still differs from sign-off's by 0.07 to 0.27 ns, against the 0.1 ns aimed at (runs 29,
+  30 and 32); detours of the detailed routes are most of it. The timing ECO reads the
   sign-off command's parasitics, as do the hand-off SPEF and Liberty views. The
   shift-mode hold repair still sees no func path.
 - The flow's own extraction (the platform's rules, in the detailed-route report and
   `final.spef`, which the skew and shift drop checks read) is not matched to the sign-off
-  command's: on the candidate's routed database it read +0.16 ns where sign-off read
-  -0.189 ns.
-- The single-corner stages apply the wire figures without `-corner`, which also writes
-  them into the database's layer resistances (Metal1 0 in the candidate). The sign-off
-  command and `check_ir_shift.py` set the technology's own resistances before they use
-  them, but any other reader of the database would take the fitted figures (run 30).
+  command's: on run 30's routed database it read +0.16 ns where sign-off read -0.189 ns.
+- Closed in release 1.2: run 30's stages applied the wire figures without `-corner`,
+  which also wrote them into the database's layer resistances (Metal1 0). Each corner now
+  gets its figures by name, and the database keeps the technology LEF's resistances
+  (run 32). Release 1.1's shift drop figures (run 27: 0.887% and 1.067%) had been read on
+  the platform's layer resistances, which its flow wrote into the database; on the
+  technology's own they are 0.867% and 0.802% (run 30).
 - The timing ECO's rounds 1 and 2 repair setup to 0.05 ns and leave the nets over a
   limit to round 3, because with buffering and 0.2 ns in round 1 the resizer stopped in
   round 2 on a global route that it could not walk (RSZ-0074). The cause inside the tool
-  was not found (runs 15 and 16).
+  was not found (runs 15 and 16), and the rebuilds of release 1.2 added nothing to it.
 - The production March runs with injected faults are two-state (Verilator, cell models
   from the Liberty), because the bench's fault models do not compile in Icarus. The
   delay-annotated runs check no setup or hold and leave wire delays out (run 22).
@@ -308,16 +346,11 @@ Known weaknesses, and what became of the earlier ones:
   it wrote without any, and it repairs them wherever they are. The diode stage therefore
   changed the routes of 104 nets besides its five (run 27), and the scope check holds
   the cells and each net's pins rather than the routes.
-
-- Release 1.1's constraints leave every data net at the library's default slew limit of
-  2.507 ns (its slowest data pin reads 2.360 ns at the slow corner). The candidate holds
-  every net to 1.263 ns (slowest 1.101 ns, run 30), but it is not handed off.
-- The back end keeps every buffer and tie cell it placed (5,530 tie cells, one for each
-  tied pin, run 19), with no recovery of area after the timing ECO. With the transition
-  limit this takes the candidate over the utilization target (run 30).
-- Release 1.1's shift drop figures (run 27: 0.887% and 1.067%) were read on the
-  platform's layer resistances, which its flow had written into the database; on the
-  technology's own they are 0.867% and 0.802% (run 30).
+- Closed in release 1.2: run 30's rebuild on the transition limit missed the
+  utilization target (52.22%). Release 1.2 reaches 51.88% with smaller clock-tree cells
+  (run 32). That leaves 3,420 um2 under the target, and the back end still keeps every
+  buffer and tie cell it placed (5,530 tie cells, one for each tied pin, run 19), with no
+  recovery of area after the timing ECO; a later change that adds cells has little room.
 
 ## Using the repository
 
