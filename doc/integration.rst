@@ -9,11 +9,11 @@ behaviour are specified in the Barometer-OST interface.
 The handed-off layout is release 1.2, and the views in ``views/`` are its own. Release 1.2
 rebuilt the layout of release 1.1 (commit ba2bc22) from placement: every net is held to a
 transition limit of 1.263 ns in both modes, and the flow's wire figures are fitted to the
-sign-off extraction (README, Release 1.2). Its pins, outline, grid and scan chains are
-release 1.1's. Its timing views are characterized on the platform's standard-cell Liberty
-(revision 0.1.3), which the sign-off command reads, where release 1.1's were characterized
-on the kit's revision 0.1.4. Figures below that were not measured again on release 1.2 name
-the run that made them. Release 1.1's views stay in its commit.
+sign-off extraction (Barometer-OST releases, Release 1.2). Its pins, outline, grid and scan
+chains are release 1.1's. Its timing views are characterized on the platform's
+standard-cell Liberty (revision 0.1.3), which the sign-off command reads, where release
+1.1's were characterized on the kit's revision 0.1.4. Figures below that were not measured
+again on release 1.2 name the run that made them. Release 1.1's views stay in its commit.
 
 Outline and edges
 -----------------

@@ -333,3 +333,21 @@ slew-report: $(BUILD_DIR)/final.odb $(foreach corner,$(CORNERS),$(VIEWS)/baromet
 	  INPUT_DB=$< SPEF=$(VIEWS)/barometer_$$corner.spef MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/worst_slew.tcl 2>&1 | grep "worst_slew\|^Error" || exit 1; \
 	done; done | tee $(REPORTS)/worst_slew.txt
 	! grep -q "^Error" $(REPORTS)/worst_slew.txt
+
+# Count cells and area by kind and by the stage that added them
+AREA_STAGES = $(addprefix $(BUILD_DIR)/,2_1_outline.odb 2_2_macros.odb 2_3_pins.odb 2_floorplan.odb \
+  3_place.odb 3_5_scan.odb 4_1_cts.odb 4_cts.odb 5_1_grt.odb 5_2_shift.odb 5_route.odb \
+  5_eco1.odb 5_eco2.odb 5_eco3.odb 5_6_diodes.odb)
+
+.PHONY: area-report area-report-fault
+area-report: $(BUILD_DIR)/final.odb $(AREA_STAGES) scripts/area_by_stage.py
+	$(STAGE_LOG) $(OPENROAD_PYTHON) scripts/area_by_stage.py --final $< --stages $(AREA_STAGES) \
+	  --out $(REPORTS)/area_by_stage.txt --csv $(REPORTS)/area_by_stage.csv 2>&1 | tee $(BUILD_DIR)/logs/area_by_stage.log
+
+# Show the report failing on a final database with a cell that no stage makes
+area-report-fault: $(BUILD_DIR)/final.odb $(AREA_STAGES) scripts/area_by_stage.py tests/faults/area_unknown_cell.py
+	mkdir -p $(BUILD_DIR)/faults
+	$(OPENROAD_PYTHON) tests/faults/area_unknown_cell.py $< $(BUILD_DIR)/faults/unknown_cell.odb
+	$(STAGE_LOG) ! $(OPENROAD_PYTHON) scripts/area_by_stage.py --final $(BUILD_DIR)/faults/unknown_cell.odb --stages $(AREA_STAGES) \
+	  --out $(BUILD_DIR)/faults/area_by_stage.txt 2>&1 | tee $(BUILD_DIR)/logs/area_report_fault.log
+	grep -q "unclassified: final spare_nand_0 sg13g2_nand2_1" $(BUILD_DIR)/logs/area_report_fault.log

@@ -170,6 +170,13 @@ if {$mode eq "func"} {
   }
   detailed_placement
 
+  # Size down cells off the critical paths
+  # Recovery takes paths to about -0.3 ns whatever its margin, so setup is
+  # repaired right after it. Done here, the later repairs at global route and
+  # in the ECO still see every resized cell; done after the ECO it cost
+  # 0.1 ns of setup at sign-off (run 31).
+  repair_timing -recover_power 100 -slack_margin 0.3
+
   # Repair setup, then hold at every corner
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.08

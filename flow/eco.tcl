@@ -33,6 +33,12 @@ apply_fitted_rc slow slow typ typ fast fast
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# Repair to the flow's transition limit
+# The specification's limit is 1.263 ns. The ECO repairs and mends data nets
+# to 1.137 ns, 10% under it, so that nets rerouted after the last extraction
+# still read 1.20 ns or less at sign-off.
+set_max_transition 1.137 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -150,7 +156,7 @@ lassign [snapshot $block] cells_before nets_before
 # The timer keeps the extracted values of nets that the repair leaves alone
 # and estimates the new and changed ones from their placement.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -cap_margin 10
 if {$::env(ECO_MEND)} {
   mend_electrical
 }

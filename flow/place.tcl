@@ -16,11 +16,99 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Place globally
-# Half the core is free, so a target density of 0.6 keeps the logic near its
-# macros and ports instead of spreading it over the middle of the die. The
-# routability mode is left off: it doubled the placement time, and the design
-# routes globally without overflow at this utilization.
-global_placement -density 0.6 -timing_driven -pad_left 1 -pad_right 1
+# Half the core is free, so a target density of 0.7 keeps the logic near its
+# macros and ports instead of spreading it over the middle of the die. At 0.6
+# the register files' read-select nets spanned 1.3 mm and one placement buffer
+# in six was on a net of eight pins or fewer that was long. The routability
+# mode is left off: it doubled the placement time, and the design routes
+# globally without overflow at this utilization (Metal2 at 49% of its
+# resource at 0.7).
+global_placement -density 0.7 -timing_driven -pad_left 1 -pad_right 1
+
+# Share the tie cells
+# Each tie cell was given one pin at the floorplan. Pins now share one in
+# sweeps across bands of the core, at most 8 to a cell (the kit's fanout
+# limit) and all within a square of 40 um, so that a tie net stays a short
+# route beside its pins (see the specification, Tie cells). The kept cell
+# moves to the middle of the cells it replaces, which placement had put by
+# their pins.
+proc share_ties {master_name size fanout} {
+  set block [ord::get_db_block]
+  set pins {}
+  set ties 0
+  set removed {}
+  set unused 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    incr ties
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      if {[[$iterm getNet] getITermCount] == 1} {
+        dict set removed [$inst getName] $inst
+        incr unused
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set box [$load getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend pins [list [expr {$y / $size}] $x $y $load $inst]
+      }
+    }
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set pins [lsort -integer -index 0 $pins]
+
+  set clusters {}
+  set cluster {}
+  foreach pin $pins {
+    lassign $pin band x
+    if {[llength $cluster] && ($band != $cluster_band || $x - $cluster_x > $size || [llength $cluster] == $fanout)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    if {![llength $cluster]} {
+      set cluster_band $band
+      set cluster_x $x
+    }
+    lappend cluster $pin
+  }
+  if {[llength $cluster]} { lappend clusters $cluster }
+
+  set kept {}
+  foreach cluster $clusters {
+    set keep [lindex $cluster 0 4]
+    dict set kept [$keep getName] 1
+    set net [[$keep findITerm [expr {$master_name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+    set xs {}
+    set ys {}
+    foreach pin $cluster {
+      lassign $pin band x y load inst
+      lassign [$inst getLocation] tie_x tie_y
+      lappend xs $tie_x
+      lappend ys $tie_y
+      if {$inst eq $keep} continue
+      $load disconnect
+      $load connect $net
+      dict set removed [$inst getName] $inst
+    }
+    $keep setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+  dict for {name inst} $removed {
+    if {[dict exists $kept $name]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        if {[$net getITermCount] > 1} { error "place: tie cell $name still drives a pin" }
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "place: $master_name: [llength $pins] pins on $ties cells now share [llength $clusters], $unused cells without a pin removed"
+}
+share_ties sg13g2_tiehi 40000 8
+share_ties sg13g2_tielo 40000 8
 
 # Buffer the ports and repair slew, capacitance and fanout
 # Every switching port gets a buffer of its own, which also gives hold repair

@@ -11,396 +11,165 @@ built in IHP SG13G2 for 120 MHz, with staggered-clock scan in three groups.
 
 ![Routed layout](runs/barometer_final.png)
 
-The picture (drawn by `flow/picture.py` at 3 um a pixel, fill cells left out) shows the
-routed layout of release 1.2 (run 32), which this commit's flow builds: the instruction
-cache's four macros in the north-west corner, the data cache's in the north-east corner,
-the three scheduler macros along the south edge, and the flops coloured by scan group
-(blue 0, red 1, green 2).
+The picture shows the routed layout of release 1.2 (run 32) at 3 um a pixel without fill
+cells (`flow/picture.py`). The caches' macros are in the north-west (instruction) and
+north-east (data) corners, and the three scheduler macros along the south edge. Flops are
+coloured by scan group (blue 0, red 1, green 2).
 
 ## Status
 
-The RTL is frozen, and the die is fixed at 2,176 x 1,360 um (2,959,360 um2, the outline
-goal of the specification's limits). Run 12 took the frozen RTL to a routed GDS with three
-rounds of a timing ECO on the sign-off command's own parasitics. Release 1.0 (commit
-cb14d36) handed off that layout after its release run (run 23) and a `make signoff` from a
-clean clone (run 24) both gave **SIGNOFF PASS**. Release 1.1 (commit ba2bc22) added a diode
-stage and antenna figures in the abstract to that layout (runs 27 and 28).
+The RTL is frozen, and the die is fixed at 2,176 x 1,360 um. **Release 1.2 (commit
+412aa84) is the handed-off layout.**
 
-**Release 1.2 (commit 412aa84) is the handed-off layout.** It holds every data net to a
-transition limit of 1.263 ns in both modes, and its flow estimates wires with figures
-fitted to the sign-off command's extraction; the layout was rebuilt from placement on
-them. Its release run in the working folder gave **SIGNOFF PASS**, and every own check
-and the production March passed (run 33); `make signoff` from a clean clone of the release
-commit gave **SIGNOFF PASS** and rebuilt the layout byte for byte (run 34).
+- The release run in the working folder gave **SIGNOFF PASS barometer: 31 passed; not
+  applicable: frozen, levels, faults**, and every own check and the production March
+  passed (run 33).
+- `make signoff` from a clean clone of the release commit gave **SIGNOFF PASS barometer:
+  30 passed; not applicable: lock, frozen, levels, faults** and rebuilt the layout byte
+  for byte (run 34).
 
-Closed in release 1.2: the transition limit, the flow's parasitics fitted to the sign-off
-extraction and applied per corner, and the utilization target. Open, with their runs
-under Results: the global route estimates' worst slack differs from sign-off's by
-0.17 to 0.27 ns, against the 0.1 ns aimed at; the flow's own extraction is not matched to
-the sign-off command's; and the known weaknesses listed there. `signoff/pending` lists
-no open item.
-
-## Release 1.2
-
-The release commit is 412aa84. `signoff run signoff/barometer.toml --release` in the
-working folder, with the specification's limits beside it, gave **SIGNOFF PASS
-barometer: 31 passed; not applicable: frozen, levels, faults** on that commit (run 33,
-`runs/33_release_1v2.rst`), the lock check and the rebuilt check of the committed views
-included. The working folder's build started empty on a new machine, and its views and
-layout picture came out byte-identical to those committed from run 32. The project's own
-checks, `make production-march` and `make trial-top` passed on the same layout (run 33).
-`make signoff` from a clean clone of the release commit, with an empty `HOME` and 8
-threads, ran end to end in 3 h 29 min on shared cores and gave **SIGNOFF PASS
-barometer: 30 passed; not applicable: lock, frozen, levels, faults**, the lock check not
-being applicable outside the working folder; every own check and the production March
-passed (run 34, `runs/34_clean_release_1v2.rst`). Its databases, netlists and views are
-byte-identical to the working folder's, its GDS equal apart from dates, and 105 of the
-106 sign-off figures are equal (the other is a wall time).
-
-What changed from release 1.1, and why:
-
-- **Transition limit.** `constraints/barometer_ports.sdc`, which both modes read, sets
-  `set_max_transition 1.263 [current_design]`, the slow tables' last index point before
-  their 2.507 ns end (the specification, Transition limit). Every repair step holds the
-  nets to it, and `signoff/barometer.toml` sets `max_slew_ns = 1.263` so that the
-  sign-off command's electrical check requires it. The clock nets are held by the clock
-  tree's own target and the clock-pin slew limit of the sign-off command. The slowest
-  data pin at the slow corner went from 2.360 ns to 1.260 ns in both modes (`make
-  slew-report`, run 32).
-- **The sign-off command's Liberty.** The stages and the own checks read the platform's
-  standard-cell Liberty (revision 0.1.3), which the sign-off command reads, in place of
-  the kit's revision 0.1.4, which read release 1.1's worst path 0.125 ns slower (run 29).
-- **Fitted wire figures.** `flow/rc.tcl` is generated by `make rc-fit`
-  (`flow/rc_lengths.tcl`, `scripts/fit_rc.py`) from release 1.1's first routed database
-  and the sign-off extraction of each corner. It fits the estimators' own lengths: global
-  route estimates per layer and via, placement estimates per micron of Steiner tree,
-  fitted on relative errors (the specification, Parasitics in the flow). Each corner gets
-  its figures by name, so the database keeps the technology LEF's layer resistances.
-  Placement, the clock trees and global route read these estimates; the timing ECO
-  rounds, the hand-off SPEF and the Liberty views read the sign-off command's
-  extraction. `make rc-compare` measures the estimators.
-- **Clock-tree cells.** The trees' leaves are `sg13g2_buf_4` and the root of each of
-  the 64 gated register-file trees an `sg13g2_buf_8`, where release 1.1 built the leaves
-  of `buf_8` and those roots of `buf_16`. The trees take 44,471 um2 against 52,376 um2
-  built the old way on the new constraints, and the skew stays within its target
-  (runs 30 and 32).
-- **Repair margins.** The global route repair keeps a 10% slew and capacitance margin
-  (20% in release 1.1).
-- **Own checks.** `scripts/check_ir_shift.py` sets the technology LEF's layer
-  resistances (release 1.1's shift drop read 0.887% and 1.067% on the platform's figures,
-  0.867% and 0.802% on the LEF's, run 30). `scripts/write_sdf.tcl` takes an SDF path with
-  one value, and the delay-annotated production runs fail on an `SDF ERROR`, which they
-  had let pass (run 30). `scripts/trace_macro_gate.py` flattens the SRAM cell before it
-  traces a strict antenna marker to its pin (run 32).
-
-Three rebuilds led there. The first (run 30) passed the sign-off command at 52.22%
-utilization against the 52% target: the transition limit took about 10,000 um2 more of
-repair buffers. The second (run 31, a scratch clone) recovered cell sizes after the timing
-ECO and reached 52.03% with a setup miss of 0.103 ns, and was not kept. The third (run 32)
-found the clock trees built of cells twice the size their loads need and rebuilt them
-smaller, with the placement figures fitted on relative errors; it reached 51.88% with
-every slack positive.
-
-Synthesis did not change: it reads no constraints and no wire figures, and `synth.v` is
-byte-identical to release 1.1's (run 33). The floorplan, outline, macro places, pins, power grid,
-scan groups and chains are those of release 1.1.
-
-Figures of release 1.2 against release 1.1 (the sign-off command's timing, runs 27 and 32;
-run 33's release run gave run 32's figures on a byte-identical layout):
-
-| figure | release 1.1 | release 1.2 |
-|---|---|---|
-| func setup, slow / typical / fast | +0.024 / +1.118 / +1.649 ns | +0.177 / +1.164 / +1.650 ns |
-| func hold, slow / typical / fast | +0.259 / +0.149 / +0.049 ns | +0.242 / +0.145 / +0.050 ns |
-| shift setup, slow / typical / fast | +3.708 / +4.735 / +5.299 ns | +3.847 / +4.849 / +5.373 ns |
-| shift hold, slow / typical / fast | +0.259 / +0.160 / +0.089 ns | +0.242 / +0.145 / +0.075 ns |
-| slowest data pin, slow corner | 2.360 ns | 1.260 ns |
-| clock skew (sign-off) / core and worst group (`check_skew.py`) | 0.405 / 0.395 and 0.336 ns | 0.485 / 0.465 and 0.367 ns |
-| standard cells / utilization | 922,599 um2 / 51.92% | 921,603 um2 / 51.88% |
-| hold buffers | 0.71% | 0.53% |
-| power, func window (typical) | 68.12 mW | 64.60 mW |
-| static IR, func window (typical) | 0.455% | 0.441% |
-| static IR, shift, at 1.25 times (typical, LEF resistances) | 0.867% VDD, 0.802% VSS | 0.885% VDD, 0.801% VSS |
-| static IR, worst corner: func / shift at 1.25 times (slow) | 0.463% / 1.133% (run 20, platform resistances) | 0.448% / 0.953% (LEF resistances) |
-| scan chains | 876 and 875 flops | 876 and 875 flops |
-| diodes placed by the diode stage | 5 | 3 |
-
-`runs/33_release_1v2.rst` explains each slack below release 1.1's from its path. Engine
-0's read-data select, release 1.1's worst func path, is no longer the worst; the worst
-func path at the slow corner is engine 1's grant fan-out to its event register, so no RTL
-change is proposed for the select.
-
-The LEF and the six Liberty views in `views/` were rebuilt from the new layout. The
-LEF differs from release 1.1's in its antenna figures only, which moved with the routing
-(`git diff ba2bc22 412aa84 -- views/barometer.lef`).
-`doc/integration.rst` gives the figures that moved for the chip.
-
-Every release stays buildable from its commit: `make signoff` in a clone of cb14d36,
-ba2bc22 or 412aa84 rebuilds release 1.0, 1.1 or 1.2 with its views (runs 24, 28 and
-34). The commits after 412aa84 change records and documents only.
-
-## Release 1.1
-
-The release commit is ba2bc22. `signoff run signoff/barometer.toml --release` in the
-working folder, with the specification's limits beside it, gave **SIGNOFF PASS
-barometer: 31 passed; not applicable: frozen, levels, faults** on that commit (run 27), the
-lock check and the rebuilt check of the new views included. The project's own checks,
-now with the strict antenna reading and the scope check of the diode stage, and `make
-production-march` passed on the same layout (run 27). `make signoff` from a clean clone
-of the release commit, with an empty `HOME` and 8 threads, ran end to end in 2 h 37 min
-and gave **SIGNOFF PASS barometer: 30 passed; not applicable: lock, frozen, levels,
-faults**, the lock check not being applicable outside the working folder, and every own
-check and the production March passed (run 28, `runs/28_clean_release_1v1.rst`). Its
-databases, netlists and views are byte-identical to the working folder's, its GDS equal
-apart from dates, its LEF and Liberty views equal to the committed ones, and 105 of the
-106 sign-off figures are equal (the other is a wall time).
-
-What changed from release 1.0, and why:
-
-- The diode stage (`make diodes`, `flow/diodes.tcl`) runs after the third timing ECO
-  round. It reads the routed layout with the strict copy of the kit's antenna deck, traces
-  each flagged gate to its sink pin (`scripts/antenna_sinks.py`), places one
-  `sg13g2_antennanp` beside the pin and reroutes only that net. The flow's own checker
-  passed the five gates of release 1.0 because it leaves out the SRAMs' wiring between
-  their pins and their gates (the specification, Antennas). On this layout the stage placed
-  five diodes, and the strict reading of the final GDS finds no gate over the limit.
-- `make antenna-strict` is one of the own checks of `make signoff`, and `make
-  check-eco-scope` holds the stage to its scope: no cell moved, and no net's pins changed
-  but those of the diodes. The detailed router also rewrote short pieces of 104 other
-  nets, which it does on every incremental run (run 27).
-- Every signal pin of the abstract carries the gate area, diffusion area and partial
-  metal and cut areas of the block's side of its net (`flow/lef_antenna.py`).
-  `scripts/check_lef.py` fails on a pin without them (shown on the abstract of release
-  1.0), and the trial top runs the router's antenna check on the abstract (0 violations).
-  The block still places no diode at its inputs, so the chip places one beside each
-  block input (`doc/integration.rst`, Antennas).
-- The LEF and the six Liberty views were rebuilt from the new layout and committed. The
-  LEF differs from release 1.0's by the antenna statements only, and no slack of any mode
-  or corner moved by more than 0.52 ps (run 27).
-
-The two known weaknesses on antennas are closed. The others stay open.
-
-Release 1.0 and 1.1 are not tagged. A clone of the landed history carries no tags, so the
-release commits are the ones named here: cb14d36 for release 1.0 and ba2bc22 for release
-1.1.
-
-The hand-off, written by `make views` into `build/barometer/views/` from the layout that
-the commit builds (release 1.2 from 412aa84 on, release 1.1 from ba2bc22;
-`doc/integration.rst`, Hand-off views, says what each was made from):
-
-| view | file | made from |
-|---|---|---|
-| layout | `barometer.gds` | the final database, with the kit's cells and SRAM macros merged in |
-| abstract | `barometer.lef` (also `views/`) | the final database; supply pins on TopMetal1, Metal1 to Metal5 blocked, TopMetal2 free; antenna figures on every signal pin |
-| netlist | `barometer.v`, `barometer_pg.v` | the final database, without and with supply pins |
-| parasitics | `barometer_{slow,typ,fast}.spef` | the sign-off command's extraction |
-| timing | `barometer_{func,shift}_{slow,typ,fast}.lib` (also `views/`) | each corner's SPEF and each mode's SDC, one session each |
-| constraints | `barometer_{func,shift}.sdc` | the constraints as the layout was timed |
-| production test | `tests/cases/production_march.txt` | the ring frames that `make production-march` sends |
-
-## Release 1.0
-
-The release commit is cb14d36. `signoff run signoff/barometer.toml --release` in the
-working folder, with the specification's limits beside it, gave **SIGNOFF PASS
-barometer: 31 passed; not applicable: frozen, levels, faults** on that commit (run 23,
-`runs/23_release.rst`), the die-area goal and the rebuilt check of the committed views
-included. The project's own checks and `make production-march` passed on the same layout
-(runs 22 and 23). `make signoff` from a clean clone of the release commit, with an empty
-`HOME` and 8 threads, ran end to end in 3 h 12 min and gave **SIGNOFF PASS barometer: 30
-passed; not applicable: lock, frozen, levels, faults**, the lock check not being
-applicable outside the working folder; every own check and the production March passed
-(run 24, `runs/24_clean_release_signoff.rst`). Its layout, netlists and views are
-byte-identical to a rebuild in the working folder, whose sign-off run passed the lock check
-too, its GDS equal apart from dates; its LEF and Liberty views are byte-identical to the
-committed ones at that commit, and its layout picture to the one drawn from run 12's layout.
-Release 1.0 stays buildable from its commit.
+Release 1.2 closed the transition limit (1.263 ns on every data net in both modes), the
+fit of the flow's wire figures to the sign-off extraction per corner, and the utilization
+target. The gap between the flow's estimates and sign-off, the flow's own extraction and
+the other weaknesses below stay open. `signoff/pending` lists no open item. The earlier
+releases, and what each release changed, are described in the Barometer-OST releases.
 
 ## Results
 
-The figures of release 1.2, the handed-off layout (release 1.1's are under Release 1.2
-and in its commit). The known weaknesses that stay open are listed below the table.
+The figures are those of release 1.2 at commit 412aa84, from runs 32 to 34, except where
+a row names an earlier run. Run 32 built the layout from the RTL of commit 982e66e and
+measured it before the release commit. Run 33 rebuilt it from the release commit byte for
+byte in its views and picture, and run 34 rebuilt it from a clean clone. Runs 17 and 18
+measured the RTL, unchanged since, and run 12's netlists (release 1.0). Timing is the
+sign-off command's, with its own extraction, propagated clocks, 5% derate and 0.25 ns
+setup uncertainty. Power and IR figures rest on the kit's SRAM Liberty views, whose fast
+view is at -55 C where the corner is at -40 C.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, twelve runs on the RTL | pass | pass | run 33 (bench) |
-| same traffic on the RTL and both netlists, port logs | equal | equal, 198,261 lines (`+test=random +seed=7`); not run on release 1.2's netlist | run 17, `make replay-compare` |
-| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | run 33, bench `+test=workload` |
-| idle cycles per word | 14 | 14 | run 33, bench `+test=workload` |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | run 33 (mutants) |
-| surviving mutants equal to the design at their ports | proved | 9 of 9 proofs | run 18, `make formal` |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | run 33 (coverage) |
-| bench on the synthesized and final netlists, four starts | pass | pass, 24 of 24 | run 33 (gatesim) |
-| netlists equal to synthesis and RTL (equiv, rtl) | pass | pass | run 33 |
-| crossings, structure, size | pass | pass | run 33 |
-| protocol models | no error or deadlock, 5 minutes each | pass, 123 s and 29 s | `make model` (earlier machine) |
-| cells after synthesis, ENGINES = 2, buffers aside | 62,000 (twice the planned 31,000) | 40,259 (46,204 with buffers, 58,357 placed in the final layout) | run 33 (size, figures) |
-| macro area | at least 579,800 um2 | 579,854 um2 | run 33 (goals) |
-| die area | 2,959,000 to 2,960,000 um2 | 2,959,360 um2 | run 33 (goals) |
-| utilization, cells and macros over the core | 52% | 51.88% | run 33, `check_utilization.py` |
-| routed setup, func, slow / typical / fast | 0 | +0.177 / +1.164 / +1.650 ns | run 33 (slack) |
-| routed hold, func, slow / typical / fast | 0 | +0.242 / +0.145 / +0.050 ns | run 33 (slack) |
-| routed setup, shift, slow / typical / fast | 0 | +3.847 / +4.849 / +5.373 ns | run 33 (slack) |
-| routed hold, shift, slow / typical / fast | 0 | +0.242 / +0.145 / +0.075 ns | run 33 (slack) |
-| data-net transition, slow corner, both modes | 1.263 ns | 1.260 ns (`_58182_/A`) | run 33 (electrical), run 32 `make slew-report` |
-| slew, capacitance, fanout, port buffers | none over | none over | run 33 (electrical) |
-| clock skew at the registers (sign-off) | 0.6 ns | 0.485 ns | run 33 (clocks) |
-| clock-pin slew (typical) | 150 ps | 108.1 ps | run 33 (clocks) |
-| skew per domain and shift group | 0.6 ns | 0.465 ns core, 0.367 ns worst group | run 33, `check_skew.py` |
-| largest scan group share | 40% | 37.2% (group 2) | run 33, `check_scan.py` |
-| scan chains balanced | within 2% | 876 and 875 flops | run 33, `check_scan.py` |
-| scan shift through every chain, final netlist | pass | pass, 0 wrong bits | run 33, `tests/gate/scan_tb.sv` |
-| no control output unknown after reset (Icarus, four states) | pass | pass | run 33, `tests/gate/reset_tb.v` |
-| hold buffers, share of cell area | 8% | 0.53% (301 cells) | run 33, `check_holdshare.py` |
-| power, func workload window (typical) | none | 64.60 mW | run 33 (power) |
-| static IR drop, func workload window, worst corner | 1.6% at the peak | 0.448% (slow); 0.441% at typical | runs 32 (`make power-corners`) and 33 (ir) |
-| static IR drop, shift mode, alternating pattern, at 1.25 times, worst corner | 1.6% | 0.953% (slow); 0.885% VDD at typical | runs 32 (`make power-corners`) and 33, `check_ir_shift.py` |
-| routing rules, antennas, grid, placement, macros | clean | pass | run 33 |
-| LVS | clean | pass | run 33 (lvs) |
-| DRC (kit deck) | clean | pass | run 33 (drc) |
-| hand-off views: timing views against flat timing | 5 ps | 0.9 ps worst, every arc | run 33, `make check-views` |
-| committed LEF and Liberty views equal to the rebuilt ones | 1% | pass, 7 of 7; byte-identical | run 33 (rebuilt), `cmp` |
-| abstract routed in a trial top, every signal pin | no violation or open | 0 violations, 533 of 533 pins, grid on all 85 supply pins | run 33, `make trial-top` |
-| antenna figures on every signal pin of the abstract | present | 533 of 533 (246 gate areas, 287 diffusion areas) | run 33, `check_lef.py` |
-| router's antenna check on the trial top with the abstract | no violation | 0 nets, 246 of 246 block inputs read as gates | run 33, `make trial-top` |
-| production March C- on the final netlist, 13 memories | pass; each injected fault reported | pass; 12 of 12 faults; slow and fast SDF runs pass | run 33, `make production-march` |
-| `make signoff` from a clean clone of the release commit | SIGNOFF PASS | SIGNOFF PASS, 3 h 29 min on shared cores; layout byte-identical to the working folder's | run 34 |
-| netlist with supply pins against the netlist that LVS reads | equal, every supply pin on its rail | equal; 372,821 supply pins on their rails | run 33, `make check-pg` |
-| antennas, strict reading of the kit's deck (an own check) | no gate over 200 | pass, 0 markers | run 33, `make antenna-strict` |
-| diode stage within its scope | no cell moved, no net's pins changed but the diodes' | pass; 3 diodes, 3 nets joined, 129 other routes rewritten | run 33, `make check-eco-scope` |
-| flow estimates against sign-off, func WNS at the slow corner, one routed database | within 0.1 ns (an aim) | global route 0.172 ns, placement 0.065 ns (release 1.1's database) | run 32, `make rc-compare` |
+| bench, twelve runs on the RTL | pass | pass | 33 |
+| port logs of the RTL and both netlists, same traffic | equal | equal, 198,261 lines (`+test=random +seed=7`), not run on release 1.2's netlist | 17, `make replay-compare` |
+| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | 33, `+test=workload` |
+| idle cycles per word | 14 | 14 | 33, `+test=workload` |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | 33 |
+| surviving mutants equal to the design at their ports | proved | 9 of 9 proofs | 18, `make formal` |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | 33 |
+| bench on the synthesized and final netlists, four starts | pass | 24 of 24 | 33 |
+| equivalence, crossings, structure, size | pass | pass | 33 |
+| protocol models | no error or deadlock in 5 min | 123 s and 29 s | `make model`, earlier machine |
+| cells after synthesis, ENGINES = 2, buffers aside | 62,000 (twice the planned 31,000) | 40,259 (46,204 with buffers, 58,357 placed) | 33 |
+| macro area | at least 579,800 um2 | 579,854 um2 | 33 |
+| die area | 2,959,000 to 2,960,000 um2 | 2,959,360 um2 | 33 |
+| utilization, cells and macros over the core | 52% | 51.88% | 33, `check_utilization.py` |
+| setup, func, slow / typical / fast | 0 | +0.177 / +1.164 / +1.650 ns | 33 |
+| hold, func, slow / typical / fast | 0 | +0.242 / +0.145 / +0.050 ns | 33 |
+| setup, shift, slow / typical / fast | 0 | +3.847 / +4.849 / +5.373 ns | 33 |
+| hold, shift, slow / typical / fast | 0 | +0.242 / +0.145 / +0.075 ns | 33 |
+| data-net transition, slow corner, both modes | 1.263 ns | 1.260 ns (`_58182_/A`) | 33, 32 `make slew-report` |
+| slew, capacitance, fanout, port buffers | none over | none over | 33 |
+| clock skew at the registers | 0.6 ns | 0.485 ns | 33 |
+| clock-pin slew (typical) | 150 ps | 108.1 ps | 33 |
+| skew per domain and shift group | 0.6 ns | 0.465 ns core, 0.367 ns worst group | 33, `check_skew.py` |
+| largest scan group share | 40% | 37.2% (group 2) | 33, `check_scan.py` |
+| scan chains balanced | within 2% | 876 and 875 flops | 33, `check_scan.py` |
+| scan shift through every chain, final netlist | pass | 0 wrong bits | 33, `scan_tb.sv` |
+| no control output unknown after reset (Icarus, four states) | pass | pass | 33, `reset_tb.v` |
+| hold buffers, share of cell area | 8% | 0.53% (301 cells) | 33, `check_holdshare.py` |
+| power, func workload window (typical) | none | 64.60 mW | 33 |
+| static IR, func window, worst corner | 1.6% at the peak | 0.448% (slow), 0.441% (typical) | 32 `make power-corners`, 33 |
+| static IR, shift, alternating pattern, 1.25 times, worst corner | 1.6% | 0.953% (slow), 0.885% VDD (typical) | 32 `make power-corners`, 33 `check_ir_shift.py` |
+| routing rules, antennas, grid, placement, macros | clean | pass | 33 |
+| LVS and DRC (kit deck) | clean | pass | 33 |
+| timing views against flat timing | 5 ps | 0.9 ps worst, every arc | 33, `make check-views` |
+| committed LEF and Liberty views against the rebuilt ones | 1% | 7 of 7 byte-identical | 33, `cmp` |
+| abstract routed in a trial top | no violation or open | 0 violations, 533 of 533 pins, grid on all 85 supply pins | 33, `make trial-top` |
+| antenna figures on every signal pin of the abstract | present | 533 of 533 (246 gate, 287 diffusion areas) | 33, `check_lef.py` |
+| router's antenna check on the trial top | no violation | 0 nets, 246 of 246 block inputs read as gates | 33, `make trial-top` |
+| production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 33, `make production-march` |
+| `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS in 3 h 29 min, layout byte-identical | 34 |
+| netlist with supply pins against the LVS netlist | equal, every supply pin on its rail | equal, 372,821 supply pins on their rails | 33, `make check-pg` |
+| strict reading of the kit's antenna deck | no gate over 200 | 0 markers | 33, `make antenna-strict` |
+| diode stage within its scope | no cell moved, no pins changed but the diodes' | 3 diodes, 3 nets joined, 129 other routes rewritten | 33, `make check-eco-scope` |
+| flow estimates against sign-off, func WNS, slow corner | within 0.1 ns (an aim) | global route 0.172 ns, placement 0.065 ns (release 1.1's database) | 32, `make rc-compare` |
 
-Figures come from commit 412aa84 (the release run of release 1.2, run 33) and from the
-runs that the table names, which are records in `runs/`. Run 33 rebuilt run 32's layout
-(`runs/32_rebuild_clock_leaves.rst`, RTL of commit 982e66e) from the release commit,
-byte for byte in its views and picture, and run 34 rebuilt it from a clean clone. Rows
-that name run 32 were measured on the same layout before the release commit. Rows that
-name runs 17 and 18 measured the RTL and run 12's netlists (release 1.0); the RTL has not
-changed since. Timing is the sign-off command's, with its own extraction, propagated
-clocks, 5% derate and 0.25 ns setup uncertainty.
-Power and IR figures rest on the kit's SRAM Liberty views, and the SRAMs' fast view is at
--55 C where the corner is at -40 C.
+## Open weaknesses
 
-Known weaknesses, and what became of the earlier ones:
-
-- Closed: the bench's random traffic no longer depends on the order in which the
-  simulator wakes processes. Each stream has its own generator, and the RTL and both
-  netlists give equal port logs (run 17).
-- Closed: the four mutants that the bench cannot catch were each simulated on a mutated
-  copy (no difference at any port in the twelve runs) and proved equal to the design at
-  their ports under the design's own conditions (run 18). Some of those conditions are
-  assumed on neighbouring modules and shown only by simulation there: the bus master's
-  beat order for survivor 0 and the spacing of ring commands for survivor 1.
-- Closed in release 1.1: a strict reading of the kit's antenna deck, in which a gate
-  counts as protected at a metal level only where a diffusion joins its net by that
-  level, flagged five gates of release 1.0 (200.7 to 254.9 against 200, run 24). The
-  diode stage now places a diode beside each gate that the reading flags, and the
-  reading of the final GDS is an own check that passes (run 27).
-- Closed in release 1.1: the abstract carried no antenna areas. Every signal pin now has
-  its gate, diffusion and partial metal and cut areas, and the trial top's antenna check
-  reads them (run 27). The chip must still place a diode beside each block input, since
-  the block's figures cannot tell how the chip's wiring joins the pin.
+- The flow's estimates carry almost no bias, but their spread of 0.16 to 0.31 ns leaves
+  their worst slack 0.07 to 0.27 ns from sign-off's (global route 0.17 to 0.27 ns),
+  against the 0.1 ns aimed at (runs 29, 30 and 32). Detours of the detailed routes are
+  most of it. The shift-mode hold repair still sees no func path.
+- The flow's own extraction, which the skew and shift drop checks read, is not matched to
+  the sign-off command's. On run 30's routed database it read +0.16 ns where sign-off read
+  -0.189 ns.
+- The slowest data pin keeps 3 ps under the transition limit, and a chip that times the
+  block on other parasitics may read it over.
+- The layout is 3,420 um2 under the utilization target. The back end keeps every buffer
+  and tie cell it placed (5,530 tie cells, run 19) and recovers no area after the timing
+  ECO, so a later change that adds cells has little room.
 - The power window is chosen by its content (every engine mid-slice, a refill stalled on
-  the bus), not as the busiest 400 ns of the workload, so its figure follows the random
-  draw. The replayable traffic moved it from 70.39 to 68.12 mW, because in the new draw
-  the fetch port waits behind the stalled refill.
-- Closed in release 1.2: release 1.1's constraints left every data net at the library's
-  default slew limit of 2.507 ns (its slowest data pin read 2.360 ns at the slow
-  corner). Both modes now hold every net to 1.263 ns, and the slowest data pin reads
-  1.260 ns (run 32). The repair stops just under the limit, so 3 ps is all the room
-  that the slowest pin keeps; a chip that times the block on other parasitics may read
-  it over.
-- Partly closed in release 1.2: release 1.1's flow read 0.5 ns more setup slack at
-  global route than the sign-off command read after detailed routing. On one routed
-  database its estimates were biased only a little, because the kit's Liberty, 0.125 ns
-  slower than the sign-off command's, cancelled the platform's light wire figures; most
-  of the gap came from the shift-mode hold repair after global route, whose 0.6 ns delay
-  cell after `core_if_req` func mode pays for (run 29). The flow now reads the sign-off
-  command's Liberty and fitted wire figures, and its estimates carry almost no bias at
-  the endpoints (global route -8 ps, placement +10 ps on release 1.1's routed database,
-  run 32). Their spread of 0.16 to 0.31 ns remains, so the worst slack that they read
-  still differs from sign-off's by 0.07 to 0.27 ns, against the 0.1 ns aimed at (runs 29,
-  30 and 32); detours of the detailed routes are most of it. The timing ECO reads the
-  sign-off command's parasitics, as do the hand-off SPEF and Liberty views. The
-  shift-mode hold repair still sees no func path.
-- The flow's own extraction (the platform's rules, in the detailed-route report and
-  `final.spef`, which the skew and shift drop checks read) is not matched to the sign-off
-  command's: on run 30's routed database it read +0.16 ns where sign-off read -0.189 ns.
-- Closed in release 1.2: run 30's stages applied the wire figures without `-corner`,
-  which also wrote them into the database's layer resistances (Metal1 0). Each corner now
-  gets its figures by name, and the database keeps the technology LEF's resistances
-  (run 32). Release 1.1's shift drop figures (run 27: 0.887% and 1.067%) had been read on
-  the platform's layer resistances, which its flow wrote into the database; on the
-  technology's own they are 0.867% and 0.802% (run 30).
-- The timing ECO's rounds 1 and 2 repair setup to 0.05 ns and leave the nets over a
-  limit to round 3, because with buffering and 0.2 ns in round 1 the resizer stopped in
-  round 2 on a global route that it could not walk (RSZ-0074). The cause inside the tool
-  was not found (runs 15 and 16), and the rebuilds of release 1.2 added nothing to it.
-- The production March runs with injected faults are two-state (Verilator, cell models
-  from the Liberty), because the bench's fault models do not compile in Icarus. The
+  the bus), not as the busiest 400 ns, so its figure follows the random draw. The
+  replayable traffic moved it from 70.39 to 68.12 mW (run 17).
+- Timing ECO rounds 1 and 2 repair setup to 0.05 ns and leave nets over a limit to
+  round 3, because with buffering and 0.2 ns in round 1 the resizer stopped in round 2
+  (RSZ-0074). The cause inside the tool was not found (runs 15 and 16).
+- The production March runs with injected faults are two-state (Verilator), and the
   delay-annotated runs check no setup or hold and leave wire delays out (run 22).
 - The abstract's obstruction reaches the outline around each pin, so a router joins the
-  south pins edge to edge only. The trial top's joins were clean in the kit's DRC, but a
-  tool that needs an overlap would read them as open (run 25).
+  south pins edge to edge only. A tool that needs an overlap would read them as open,
+  though the kit's DRC found them clean (run 25).
 - The detailed router rewrites short pieces of other nets whenever it runs on a routed
-  database: on reading one it finds a few hundred violations of its own in routes that
-  it wrote without any, and it repairs them wherever they are. The diode stage therefore
-  changed the routes of 104 nets besides its five (run 27), and the scope check holds
-  the cells and each net's pins rather than the routes.
-- Closed in release 1.2: run 30's rebuild on the transition limit missed the
-  utilization target (52.22%). Release 1.2 reaches 51.88% with smaller clock-tree cells
-  (run 32). That leaves 3,420 um2 under the target, and the back end still keeps every
-  buffer and tie cell it placed (5,530 tie cells, one for each tied pin, run 19), with no
-  recovery of area after the timing ECO; a later change that adds cells has little room.
+  database, so the diode stage's scope check holds the cells and each net's pins rather
+  than the routes (run 27).
 
-## Using the repository
+## Tools
 
-The project needs these tools on the path: `signoff` (the sign-off command, which judges
-everything the project builds), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout, Python 3 with pytest, rumur for the protocol models, and SymbiYosys with
-yices for `make formal`. The IHP SG13G2 kit must be installed under `$PDK_ROOT`, and
-ORFS's platform files under `$FLOW_HOME`.
+These tools must be on the path:
+
+- `signoff`, the project's sign-off command, which judges everything the project builds.
+  A design is signed off only when it reports SIGNOFF PASS.
+- OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
+- Python 3 with pytest, rumur for the protocol models, and SymbiYosys with yices for
+  `make formal`.
+
+The IHP SG13G2 kit must be installed under `$PDK_ROOT`, and ORFS's platform files under
+`$FLOW_HOME`.
+
+## Make targets
 
 | command | what it does |
 |---|---|
-| `make test` | the reference-model tests, then the sign-off command's lock, design, bench, coverage and mutant checks (the CI test command) |
+| `make test` | reference-model tests, then the sign-off command's lock, design, bench, coverage and mutant checks (CI) |
 | `make model` | both Murphi models, about 3 minutes (outside CI) |
-| `make unit` | the unit benches of the ring, clock control, register file, engines, scheduler and caches, about 4 minutes |
-| `make formal` | the proofs of the four surviving mutants (SymbiYosys with yices), about 3 minutes |
-| `make place` | synthesis, floorplan, power grid, scan replacement, placement and placed timing of both modes |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make early` | the sign-off command's constraint checks on the placed database |
-| `make gds` | scan stitching, clock trees, routing, the three timing ECO rounds and the GDS |
-| `make rc-fit` | fits the flow's wire figures to the sign-off extraction of a routed database and writes `flow/rc.tcl` (`RC_FIT_DB`, `RC_FIT_SPEF`; about a minute) |
-| `make rc-compare` | times one routed database in func mode on each estimator and on the sign-off extraction, with the kit's or the flow's Liberty and the platform's or the fitted figures (about 5 minutes) |
-| `make slew-report` | the slowest data and clock transitions of the final layout in each mode and corner, on the sign-off extraction |
-| `make views` | every hand-off view in `build/barometer/views/` (see `doc/integration.rst`) |
-| `make views-commit` | copies the LEF and the six Liberty views into `views/` |
-| `make check-views` | compares each Liberty view with flat timing of the final netlist |
-| `make check-pg` | holds the netlist with supply pins to the final netlist (also `make check-pg-fault`) |
-| `make diodes` | the diode stage: the strict antenna reading of the third ECO round's layout and a diode at each flagged gate |
-| `make antenna-strict` | the kit's antenna deck in the strict reading on the final GDS, about 19 minutes (one of the own checks; `make antenna-strict-fault` shows it failing on release 1.0) |
-| `make check-eco-scope` | holds the diode stage to its scope: no cell moved, no net's pins changed but the diodes' (also `make check-eco-scope-fault`) |
-| `make check-lef-fault` | shows the abstract check failing on the abstract of release 1.0, which has no antenna figures |
-| `make production-march` | the production March C- on the final netlist through the ring, with and without faults and delays |
-| `make replay-compare` | the bench on the RTL, `synth.v` and `final.v` with port logs, compared |
-| `make trial-top` | routes the committed abstract in a chip-style top with a TopMetal2 grid and checks every pin, about 3 minutes |
-| `make trial-top-drc` | the kit's DRC on four windows of that top across the block's edges, about 5 minutes |
-| `make power-corners` | func power and IR at the slow and fast corners, shift IR at all three |
-| `make signoff` | everything above that builds, the whole sign-off run and the project's own checks (hours, outside CI) |
+| `make unit`, `make formal` | the unit benches, and the proofs of the four surviving mutants (minutes each) |
+| `make place` | synthesis, floorplan, power grid, scan replacement, placement, placed timing |
+| `make check-floorplan`, `make early` | floorplan and scan targets, and the sign-off command's constraint checks, on the placed database |
+| `make gds` | scan stitching, clock trees, routing, three timing ECO rounds, diode stage, GDS |
+| `make rc-fit`, `make rc-compare` | fit the flow's wire figures to the sign-off extraction, and measure the estimators |
+| `make slew-report`, `make power-corners` | slowest transitions per mode and corner, and power and IR per corner |
+| `make views`, `make views-commit`, `make check-views` | hand-off views in `build/barometer/views/`, copy to `views/`, compare with flat timing |
+| `make check-pg`, `make antenna-strict`, `make check-eco-scope` | own checks of the supply-pin netlist, the strict antenna reading and the diode stage's scope (each with a `-fault` target, as has the abstract check) |
+| `make production-march`, `make replay-compare` | production March on the final netlist, and port logs of RTL and netlists compared |
+| `make trial-top`, `make trial-top-drc` | the abstract routed in a chip-style top, and DRC across its edges |
+| `make signoff` | every build, the whole sign-off run and the own checks (hours, outside CI) |
 
 Stages depend on the content of their sources, not their dates, so a new checkout over a
-kept `build/` redoes only what changed.
-
-Build results go to `build/`, which is never committed.
+kept `build/` redoes only what changed. Build results go to `build/`, which is never
+committed.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its pipelines, the online and production test,
-  clocks, modes and resets, floorplan, power grid and the main sizes and margins.
-- `doc/interface.rst`: every port and ring register, and the outcome wherever requests
-  meet on one address or resource.
-- `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `doc/integration.rst`: what the chip must provide, the scan and ring sequences, the
-  supply taps and the hand-off views.
-- `views/`: the LEF abstract and the six Liberty timing views, written by `make views`.
-- `runs/`: the runs table and a record of each run that decided something.
+- [Specification](doc/specification.rst): the design, its test, clocks, modes and resets,
+  floorplan, power grid, sizes and margins.
+- [Interface](doc/interface.rst): every port and ring register, and the outcome wherever
+  requests meet on one address or resource.
+- [Integration notes](doc/integration.rst): what the chip must provide, and the hand-off
+  views.
+- [Design review](doc/design_review.rst): the findings, fixes and covering tests.
+- [Releases](doc/releases.rst): each release's sign-off, changes and figures.
+- `views/` holds the LEF and the six Liberty views, and `runs/` the runs table and a
+  record of each run that decided something.
+
+Releases are not tagged, because a clone of the landed history carries no tags. To build
+release 1.0, 1.1 or 1.2 with its views, run `make signoff` in a clone of cb14d36, ba2bc22
+or 412aa84 (runs 24, 28 and 34). The commits after 412aa84 change records and documents
+only.
