@@ -835,15 +835,65 @@ the real curve bends. A transition of 1.263 ns is 15% of the 8.333 ns core perio
 slower one also makes a path slow, open to noise and wasteful of short-circuit current.
 
 The limit stands in the port constraints that both modes read
-(``set_max_transition 1.263 [current_design]``). Every repair step therefore holds the
-nets to it: ``repair_design`` in placement, after the clock tree, at global route (with
-a 10% margin) and in each timing ECO round (10%, with the third round buffering any net
-left over). The sign-off command's electrical check holds every net to it, and the
-configuration's ``max_slew_ns = 1.263`` makes that check fail if an SDC does not set
-the limit. The clock nets come under the same limit but lie far below it: the clock tree
+(``set_max_transition 1.263 [current_design]``). The sign-off command's electrical check
+holds every net to it, and the configuration's ``max_slew_ns = 1.263`` makes that check
+fail if an SDC does not set the limit.
+
+The flow repairs data nets to a margin under the limit, so that the slowest data pin at
+sign-off reads at most 1.20 ns at the slow corner in both modes. A chip that times the
+block on its own extraction then still finds it within the limit. The margin covers the
+spread between the flow's estimates and the sign-off extraction: the fitted estimators
+carry no bias, but a net in the largest tenth differs from its extracted capacitance by
+9% at the median (runs 29 to 32), and nets that the last ECO round or the diode stage
+reroutes are timed on estimates until sign-off. The repairs use these limits:
+
+=====================================  ======================================
+Step                                   Data-net limit
+=====================================  ======================================
+placement, after the clock tree        1.263 ns, 1.010 ns in placement's second pass (20%)
+global route                           1.137 ns (10% margin)
+timing ECO rounds 1 to 3               1.137 ns (flow limit set in the ECO), on the
+                                       sign-off extraction; round 3 buffers any net
+                                       left above it
+=====================================  ======================================
+
+Release 1.2 repaired the ECO rounds with a 10% margin too, but the third round buffered
+only the nets above 1.263 ns, and one 675 um net from a ``nand2_2`` read 1.260 ns at
+sign-off. The ECO now sets the flow limit of 1.137 ns itself, so that the same check
+buffers every net above it. The clock nets come under the same limit but lie far below it: the clock tree
 builder's buffers drive at most eight sinks each, and the sign-off command holds the
 clock pins to 150 ps at the typical corner. The constraints set no separate clock-path
 limit.
+
+Tie cells
+~~~~~~~~~
+
+The kit has no flop without a reset pin, so every flop without a reset holds its
+``RESET_B`` high through a tie cell, and the SRAM macros' test and delay pins are tied the
+same way. A tie cell exists so that no gate connects straight to a supply rail, where a
+supply transient or an electrostatic discharge would reach the gate oxide through a bare
+wire. Its output transistor stands in between, and its drain also gives the net a
+diffusion for antenna protection.
+
+The floorplan gives each tied pin a tie cell of its own. After global placement the pins
+share them: a sweep across 40 um bands of the core collects up to eight pins within a
+40 um square, keeps one tie cell for them at the middle of the cells it replaces, and
+removes the others. The 14 tie cells that drive output ports (``scan_out``, tied low in
+the RTL, and the other constant outputs) keep their own nets. The bounds are these:
+
+- fan-out of eight, the kit's fanout limit, which the sign-off command checks on every
+  net. Eight reset pins (4.8 fF each at the slow corner) and 80 um of wire load a tie
+  cell with about 55 fF, against the Liberty's 300 fF;
+- a 40 um square, so that every pin lies within about 40 um of its tie cell. A tie net
+  is then a short route on the lowest layers beside its pins, its coupling capacitance
+  stays small against its ground capacitance, and a glitch coupled onto a reset pin
+  through the tie cell's output resistance stays small. Its diffusion joins the net on
+  Metal1, so every gate on it is protected at every layer.
+
+A square of 20 um left 2,275 tie cells for the pins in trial placements at a density of
+0.6, and 40 um left 961 (run 35). Release 1.3 places at 0.7, where 40 um leaves 895 for
+5,508 pins (run 36). The scan stitching adds 16 more, one for the reset of each lockup
+latch.
 
 Parasitics in the flow
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -31,18 +31,24 @@ global_placement -density 0.7 -timing_driven -pad_left 1 -pad_right 1
 # limit) and all within a square of 40 um, so that a tie net stays a short
 # route beside its pins (see the specification, Tie cells). The kept cell
 # moves to the middle of the cells it replaces, which placement had put by
-# their pins.
+# their pins. Tie cells that drive an output port keep their nets, whose
+# removal would take the port with it.
 proc share_ties {master_name size fanout} {
   set block [ord::get_db_block]
   set pins {}
   set ties 0
   set removed {}
+  set ported {}
   set unused 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue
     incr ties
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        dict set ported [$inst getName] 1
+        continue
+      }
       if {[[$iterm getNet] getITermCount] == 1} {
         dict set removed [$inst getName] $inst
         incr unused
@@ -99,13 +105,13 @@ proc share_ties {master_name size fanout} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
         set net [$iterm getNet]
-        if {[$net getITermCount] > 1} { error "place: tie cell $name still drives a pin" }
+        if {[$net getITermCount] > 1 || [llength [$net getBTerms]]} { error "place: tie cell $name still drives a pin" }
       }
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  puts "place: $master_name: [llength $pins] pins on $ties cells now share [llength $clusters], $unused cells without a pin removed"
+  puts "place: $master_name: [llength $pins] pins on [expr {$ties - [dict size $ported]}] cells now share [llength $clusters], $unused cells without a pin removed, [dict size $ported] cells on ports kept"
 }
 share_ties sg13g2_tiehi 40000 8
 share_ties sg13g2_tielo 40000 8
