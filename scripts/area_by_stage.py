@@ -350,8 +350,9 @@ def main():
         for group, label, _, _ in stage_passes(stage):
             table.define(group, label, stage)
 
+    # Power recovery after the clock tree can turn a placement buffer into a delay cell
     def placement_row(stage, name, master):
-        if GLOBAL_PLACEMENT.match(name) and stage == host["global"] and BUFFER.match(master):
+        if GLOBAL_PLACEMENT.match(name) and stage == host["global"] and (BUFFER.match(master) or DELAY.match(master)):
             return (REPAIR, rebuffering, stage)
         if PORT_BUFFER.match(name) and stage == host["ports"] and BUFFER.match(master):
             return (REPAIR, port_buffers, stage)
