@@ -91,6 +91,17 @@ $(BUILD_DIR)/eco4_parasitics/done: $(BUILD_DIR)/5_eco3.odb $(call source,$(SDC_F
 $(BUILD_DIR)/5_eco4.odb: $(BUILD_DIR)/5_eco3.odb $(BUILD_DIR)/eco4_parasitics/done $(call source,flow/rc.tcl flow/eco.tcl)
 	$(call eco_round,5_eco3,4,1,0.2)
 
+# Buffer the macro outputs near their capacitance limit
+# The flow's timer reads a macro output's load up to 0.01 fF under the
+# sign-off command's, and repair_design cannot rebuffer a routed macro
+# output (RSZ-0075), so every macro output net above 90% of its limit on
+# the sign-off extraction gets a buffer beside the macro (run 36).
+$(BUILD_DIR)/eco5_parasitics/done: $(BUILD_DIR)/5_eco4.odb $(call source,$(SDC_FILES))
+	$(call extract_for_eco,5_eco4,5)
+
+$(BUILD_DIR)/5_eco5.odb: $(BUILD_DIR)/5_eco4.odb $(BUILD_DIR)/eco5_parasitics/done $(call source,flow/rc.tcl flow/macro_loads.tcl)
+	$(STAGE_LOG) SPEF=$(BUILD_DIR)/eco5_parasitics/parasitics/slow_1p08V_125C.spef INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) $(OPENROAD) flow/macro_loads.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_eco_5.log
+
 # Read the routed layout strictly for antennas
 # A gate counts as protected at a metal level only once a diffusion joins
 # its net by that level. The kit's deck takes protection from the whole
@@ -99,21 +110,21 @@ DIODES = $(BUILD_DIR)/diodes
 KIT_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 
-$(DIODES)/5_eco4.def: $(BUILD_DIR)/5_eco4.odb $(call source,flow/routed_def.tcl)
+$(DIODES)/5_eco5.def: $(BUILD_DIR)/5_eco5.odb $(call source,flow/routed_def.tcl)
 	$(STAGE_LOG) mkdir -p $(DIODES); INPUT_DB=$< OUTPUT=$@ $(OPENROAD) flow/routed_def.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_6_def.log
 
-$(DIODES)/5_eco4.gds: $(DIODES)/5_eco4.def $(call source,scripts/stream_gds.py)
+$(DIODES)/5_eco5.gds: $(DIODES)/5_eco5.def $(call source,scripts/stream_gds.py)
 	$(STAGE_LOG) $(PYTHON_EXE) scripts/stream_gds.py $< $@ --macros $(MACROS) 2>&1 | tee $(BUILD_DIR)/logs/5_6_gds.log
 
-$(DIODES)/gates.json: $(DIODES)/5_eco4.gds $(call source,flow/antenna_strict.sh scripts/antenna_strict.py)
+$(DIODES)/gates.json: $(DIODES)/5_eco5.gds $(call source,flow/antenna_strict.sh scripts/antenna_strict.py)
 	$(STAGE_LOG) flow/antenna_strict.sh $< barometer $(DIODES)/antenna_strict --record $@ 2>&1 | tee $(BUILD_DIR)/logs/5_6_antenna_strict.log
 
 # Trace each flagged gate to its sink pin
-$(DIODES)/sinks.txt: $(DIODES)/gates.json $(DIODES)/5_eco4.def $(call source,scripts/antenna_sinks.py scripts/trace_macro_gate.py)
-	$(STAGE_LOG) $(PYTHON_EXE) scripts/antenna_sinks.py $< $(DIODES)/5_eco4.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) 2>&1 | tee $(BUILD_DIR)/logs/5_6_sinks.log
+$(DIODES)/sinks.txt: $(DIODES)/gates.json $(DIODES)/5_eco5.def $(call source,scripts/antenna_sinks.py scripts/trace_macro_gate.py)
+	$(STAGE_LOG) $(PYTHON_EXE) scripts/antenna_sinks.py $< $(DIODES)/5_eco5.def $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) 2>&1 | tee $(BUILD_DIR)/logs/5_6_sinks.log
 
 # Place a diode at each sink pin and reroute its net
-$(BUILD_DIR)/5_6_diodes.odb: $(BUILD_DIR)/5_eco4.odb $(DIODES)/sinks.txt $(call source,flow/rc.tcl flow/diodes.tcl)
+$(BUILD_DIR)/5_6_diodes.odb: $(BUILD_DIR)/5_eco5.odb $(DIODES)/sinks.txt $(call source,flow/rc.tcl flow/diodes.tcl)
 	$(STAGE_LOG) INPUT_DB=$< SINKS=$(DIODES)/sinks.txt OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) $(OPENROAD) flow/diodes.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_6_diodes.log
 
 # Write the final database, netlist, parasitics and abstract
@@ -228,14 +239,14 @@ antenna-strict: $(BUILD_DIR)/final.gds flow/antenna_strict.sh scripts/antenna_st
 	$(STAGE_LOG) flow/antenna_strict.sh $< barometer $(REPORTS)/antenna_strict 2>&1 | tee $(BUILD_DIR)/logs/antenna_strict.log
 
 # Hold the diode stage to its scope
-check-eco-scope: $(DIODES)/5_eco4.def $(BUILD_DIR)/final.def scripts/check_eco_scope.py
-	$(STAGE_LOG) python3 scripts/check_eco_scope.py $(DIODES)/5_eco4.def $(BUILD_DIR)/final.def 2>&1 | tee $(BUILD_DIR)/logs/check_eco_scope.log
+check-eco-scope: $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def scripts/check_eco_scope.py
+	$(STAGE_LOG) python3 scripts/check_eco_scope.py $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def 2>&1 | tee $(BUILD_DIR)/logs/check_eco_scope.log
 
 # Show the scope check failing on a final DEF with one cell moved
-check-eco-scope-fault: $(DIODES)/5_eco4.def $(BUILD_DIR)/final.def scripts/check_eco_scope.py
+check-eco-scope-fault: $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def scripts/check_eco_scope.py
 	mkdir -p $(BUILD_DIR)/faults
 	awk '!done && $$1 == "-" && $$3 ~ /^sg13g2_(buf|inv)_/ {sub(/\( -?[0-9]+ /, "( 1000 "); done = 1} {print}' $(BUILD_DIR)/final.def > $(BUILD_DIR)/faults/moved_cell.def
-	$(STAGE_LOG) ! python3 scripts/check_eco_scope.py $(DIODES)/5_eco4.def $(BUILD_DIR)/faults/moved_cell.def 2>&1 | tee $(BUILD_DIR)/logs/check_eco_scope_fault.log
+	$(STAGE_LOG) ! python3 scripts/check_eco_scope.py $(DIODES)/5_eco5.def $(BUILD_DIR)/faults/moved_cell.def 2>&1 | tee $(BUILD_DIR)/logs/check_eco_scope_fault.log
 	grep -q "FAIL moved or changed cell" $(BUILD_DIR)/logs/check_eco_scope_fault.log
 
 # Show the reading failing on the GDS of release 1.0, from that run's report
@@ -347,7 +358,7 @@ slew-report: $(BUILD_DIR)/final.odb $(foreach corner,$(CORNERS),$(VIEWS)/baromet
 # Count cells and area by kind and by the stage that added them
 AREA_STAGES = $(addprefix $(BUILD_DIR)/,2_1_outline.odb 2_2_macros.odb 2_3_pins.odb 2_floorplan.odb \
   3_place.odb 3_5_scan.odb 4_1_cts.odb 4_cts.odb 5_1_grt.odb 5_2_shift.odb 5_route.odb \
-  5_eco1.odb 5_eco2.odb 5_eco3.odb 5_eco4.odb 5_6_diodes.odb)
+  5_eco1.odb 5_eco2.odb 5_eco3.odb 5_eco4.odb 5_eco5.odb 5_6_diodes.odb)
 
 .PHONY: area-report area-report-fault
 area-report: $(BUILD_DIR)/final.odb $(AREA_STAGES) scripts/area_by_stage.py
