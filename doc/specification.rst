@@ -1149,7 +1149,8 @@ alone, with three 32-word read multiplexers each, are 14,165 cells. The other un
 together take 14,832 cells. In the routed layout the back end adds 12,009 buffers, clock
 tree cells, antenna diodes and lockup latches, and 5,530 tie cells (one for each tied
 pin), and scan replacement enlarges every chained flop, so the standard cells take
-922,528 um2 against the plan's 700,000 um2.
+922,528 um2 against the plan's 700,000 um2 (run 19). Release 1.3 shares the tie cells
+(Tie cells, above), 917 in all, and its standard cells take 882,822 um2 (run 36).
 
 ``ENGINES`` was chosen at the first synthesis, of an earlier RTL, with these counts before
 scan replacement, the clock tree and repair:
