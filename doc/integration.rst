@@ -6,14 +6,14 @@ fabric. It holds the L1 caches and register files of both cores and tests them w
 cores run. These notes give what the chip must provide around it. The ports and their
 behaviour are specified in the Barometer-OST interface.
 
-The handed-off layout is release 1.2, and the views in ``views/`` are its own. Release 1.2
-rebuilt the layout of release 1.1 (commit ba2bc22) from placement: every net is held to a
-transition limit of 1.263 ns in both modes, and the flow's wire figures are fitted to the
-sign-off extraction (Barometer-OST releases, Release 1.2). Its pins, outline, grid and scan
-chains are release 1.1's. Its timing views are characterized on the platform's
-standard-cell Liberty (revision 0.1.3), which the sign-off command reads, where release
-1.1's were characterized on the kit's revision 0.1.4. Figures below that were not measured
-again on release 1.2 name the run that made them. Release 1.1's views stay in its commit.
+The handed-off layout is release 1.3, and the views in ``views/`` are its own. Release 1.3
+rebuilt the layout of release 1.2 (commit 412aa84) from placement with shared tie cells,
+a denser placement and power recovery (Barometer-OST releases, Release 1.3). Its pins,
+outline, grid and scan chains are release 1.2's, and so is its LEF apart from the pins'
+antenna figures. Its timing views are characterized on the platform's standard-cell
+Liberty (revision 0.1.3), which the sign-off command reads. Figures below that were not
+measured again on release 1.3 name the run that made them. Earlier releases' views stay
+in their commits.
 
 Outline and edges
 -----------------
@@ -98,8 +98,8 @@ Inside the block, the kit's antenna deck and the sign-off antenna check pass eve
 and so does the strict reading of the deck (``make antenna-strict``), in which a gate
 counts as protected at a metal level only where a contacted diffusion of more than
 0.16 um2 joins its net by that level. The flow's diode stage reads the routed layout that
-way and places a diode beside each sink pin that it flags: five in release 1.1, and in
-release 1.2 these three (run 32):
+way and places a diode beside each sink pin that it flags: five in release 1.1, three in
+release 1.2, and in release 1.3 these four (run 36):
 
 .. list-table::
    :header-rows: 1
@@ -109,14 +109,17 @@ release 1.2 these three (run 32):
      - Sink pin
      - Origin (um)
    * - ``strict_diode_0``
-     - ``A_ADDR[0]`` of ``u_slice_signature.u_macro``
-     - (650.40, 139.86)
+     - ``D`` of the register ``core_rf1_rdata_b[8]``
+     - (1214.40, 1330.56)
    * - ``strict_diode_1``
-     - ``A_ADDR[5]`` of ``u_slice_table.u_macro``
-     - (223.20, 139.86)
+     - ``A_MEN`` of ``u_dcache_data0.u_macro``
+     - (1950.72, 1141.56)
    * - ``strict_diode_2``
-     - ``A_DIN[7]`` of ``u_slice_table.u_macro``
-     - (91.68, 139.86)
+     - ``A_ADDR[0]`` of ``u_slice_status.u_macro``
+     - (1517.28, 139.86)
+   * - ``strict_diode_3``
+     - ``A_ADDR[6]`` of ``u_slice_status.u_macro``
+     - (1505.28, 139.86)
 
 The LEF gives ``clk``, ``ring_clk`` and ``scan_clk`` as signal pins. The Liberty views
 declare them as clocks, so read the views before building the chip's clock trees.
@@ -361,12 +364,13 @@ each tap by ``scripts/tap_currents.py`` and ``scripts/check_ir_shift.py --curren
      - 13.23
      - 14.80
 
-Each rail carries 53.8 mA in all (64.6 mW) in the functional workload at the typical
-corner and 59.3 mA (78.3 mW) at the fast corner, and 86.6 mA (104 mW) and 96.0 mA
-(127 mW) in shift. The worst drop inside the block is 0.763% of the supply on ``VDD``
-in shift mode at the slow corner (0.953% at 1.25 times the peak), and 0.448% in the
-functional workload (slow corner). The Barometer-OST specification, Supply current and static drop,
-gives every corner.
+Each rail carries 53.3 mA in all (63.98 mW) in the functional workload at the typical
+corner and 58.8 mA (77.6 mW) at the fast corner, and 85.6 mA (103 mW) and 95.0 mA
+(125 mW) in shift (release 1.3, run 36). The worst drop inside the block is 0.784% of the
+supply on ``VDD`` in shift mode at the slow corner (0.981% at 1.25 times the peak), and
+0.453% in the functional workload (slow corner). The tap table above is release 1.2's
+(run 32). The Barometer-OST specification, Supply current and static drop, gives every
+corner for release 1.2.
 
 Hand-off views
 --------------
@@ -420,7 +424,7 @@ typical corner three times.
 Each timing view is written by OpenSTA's ``write_timing_model`` in a session of its own, from
 the final database with that corner's SPEF and the mode's SDC. Note the following when you
 time the block with them (the figures in these notes were measured on release 1.1's views,
-run 21, and not again on release 1.2's):
+run 21, and not again on release 1.2's or 1.3's):
 
 * The arcs contain no derate, no clock uncertainty and no driving cell at the block's pins.
   Apply your own derate and uncertainty as for any other cell.
@@ -452,8 +456,8 @@ lies within 5 ps of flat timing. Both sides read the same parasitics, so the acc
 extraction does not enter, and the setup and hold arcs agree to within 0.05 ps. What remains
 is the clock-to-output table, which a timer interpolates linearly between the seven load
 points of the kit's driver, where flat timing reduces the RC net of the port. That gave at
-most 0.7 ps at every corner on release 1.1 (run 27); release 1.2's views pass the same
-check (run 32). A slow view written from the typical SPEF misses by up to 0.24
+most 0.7 ps at every corner on release 1.1 (run 27); release 1.2's and release 1.3's views
+pass the same check (runs 32 and 36, at most 0.7 ps). A slow view written from the typical SPEF misses by up to 0.24
 ns, so the 5 ps limit still tells a view of the wrong corner or parasitics apart by a wide
 margin.
 

@@ -19,6 +19,12 @@ passes one check fewer.
      - Release run
      - Clean clone
      - Main change
+   * - 1.3
+     - 72cd41b
+     - run 36
+     - run 37
+     - shared tie cells, placement density 0.7, power recovery, transition margin, fourth
+       ECO round and macro output buffers
    * - 1.2
      - 412aa84
      - run 33
@@ -35,6 +41,202 @@ passes one check fewer.
      - run 23
      - run 24
      - first handed-off layout, routed in run 12
+
+Release 1.3
+-----------
+
+Release 1.3 is built from commit 72cd41b. It recovers 38,781 um2 of standard-cell area
+and 0.62 mW of functional power on the frozen RTL, most of it by sharing tie cells, and
+holds every data net to 1.20 ns or less at sign-off. The layout was rebuilt from placement.
+The RTL, floorplan, outline, macro places, pins, power grid, scan groups and chains are
+those of release 1.2.
+
+Sign-off
+~~~~~~~~
+
+The release run in the working folder (run 36) gave::
+
+   SIGNOFF PASS barometer: 31 passed; not applicable: frozen, levels, faults
+
+The project's own checks, ``make production-march``, ``make trial-top``, ``make
+check-views``, ``make check-pg``, ``make antenna-strict`` and ``make check-eco-scope``
+passed on the same layout. ``make signoff`` in a clone (run 37), in 58 min at the release commit, gave::
+
+   SIGNOFF PASS barometer: 30 passed; not applicable: lock, frozen, levels, faults
+
+Every own check and the production March passed there too. The clone was made at 65fa2dd
+with an empty ``HOME`` and advanced with the flow to 72cd41b, keeping its build, so it was
+not started empty at the release commit. Its databases, netlists and views are
+byte-identical to the working folder's, and 105 of its 106 sign-off figures are equal (the
+other is a wall time).
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shared tie cells
+   Release 1.2 gave each tied pin a tie cell of its own: 5,530 cells, 40,135 um2, mostly
+   the ``RESET_B`` pins of flops without a reset, since the kit has no flop without a reset
+   pin. After global placement, pins now share a tie cell, at most eight within a 40 um
+   square (Barometer-OST specification, Tie cells). 901 tie cells serve the 5,508 tied
+   pins, and 16 more hold the lockup latches' resets: 917 cells, 6,655 um2.
+Placement density
+   Of the 7,714 buffers that placement's first repair pass left in release 1.2, 6,044 sat
+   on 797 nets of more than eight pins, 21% above the least that the fanout limit of 8
+   allows, and 1,670 on nets of eight pins or fewer, most of them longer than 300 um (run
+   35). The fanout comes from the frozen RTL's register-file read multiplexers and the core
+   reset, so the fix is at the length. A target density of 0.7 instead of 0.6 places the
+   register files and their multiplexers closer together: 217 fewer placement buffers,
+   3% less wire at global route and 152 fewer clock-tree cells.
+Power recovery
+   ``repair_timing -recover_power`` runs once after the clock tree, with setup repaired
+   right after it, so that global route and the ECO rounds still see every resized cell.
+   Run 31 had done it after the ECO and lost 0.1 ns of setup at sign-off. It resized 550
+   cells, and among them turned two placement buffers into delay cells
+   (``sg13g2_dlygate4sd3_1``). One sits on the core reset tree, whose recovery path keeps
+   1.9 ns.
+Transition margin
+   The ECO rounds repair and buffer data nets to 1.137 ns, 10% under the specification's
+   1.263 ns, which the SDC keeps. The slowest data pin at sign-off reads 1.129 ns.
+Fourth ECO round and macro outputs
+   The first build of this flow missed sign-off by a port path into a tag macro 2 ps short
+   of hold at the fast corner and by a macro output at 64.01 fF against 64 fF. Both stood
+   already in the sign-off extraction of the third round's layout, which that round had not
+   seen. A fourth round repeats the third on its own extraction, and a stage after it
+   buffers each macro output above 90% of its capacitance limit (five outputs).
+Area report
+   ``make area-report`` (``scripts/area_by_stage.py``) counts cells and area by kind and by
+   the stage that added them.
+
+Where the area went
+~~~~~~~~~~~~~~~~~~~
+
+From ``make area-report`` on release 1.2's final database (run 33) and release 1.3's
+(run 36):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells
+     - Release 1.2, count / um2
+     - Release 1.3, count / um2
+   * - logic and flops from synthesis, scan flops, lockup latches
+     - 40,230 / 748,144
+     - 40,230 / 747,976
+   * - tie cells
+     - 5,530 / 40,135
+     - 917 / 6,655
+   * - placement buffers (both timing-driven passes)
+     - 7,729 / 62,014
+     - 7,554 / 60,122
+   * - port buffers and repair after them
+     - 1,924 / 15,446
+     - 1,935 / 15,432
+   * - repair after the clock tree and at global route
+     - 128 / 1,921
+     - 124 / 1,963
+   * - ECO buffers
+     - 27 / 227
+     - 31 / 334
+   * - clock trees and clock gates
+     - 2,253 / 47,592
+     - 2,101 / 44,141
+   * - hold buffers
+     - 301 / 4,844
+     - 297 / 4,839
+   * - antenna diodes
+     - 235 / 1,279
+     - 250 / 1,361
+   * - all standard cells
+     - 58,357 / 921,603
+     - 53,439 / 882,822
+
+Tie sharing gave 33,479 um2, the clock trees 3,451 um2 and placement 1,907 um2. Power
+recovery resized 550 cells, and 281 cells from synthesis end on another size than they
+were given (303 in release 1.2).
+
+Figures
+~~~~~~~
+
+Timing is the sign-off command's (run 36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - func setup, slow / typical / fast
+     - +0.177 / +1.164 / +1.650 ns
+     - +0.068 / +1.050 / +1.586 ns
+   * - func hold, slow / typical / fast
+     - +0.242 / +0.145 / +0.050 ns
+     - +0.193 / +0.095 / +0.029 ns
+   * - shift setup, slow / typical / fast
+     - +3.847 / +4.849 / +5.373 ns
+     - +3.480 / +4.685 / +5.364 ns
+   * - shift hold, slow / typical / fast
+     - +0.242 / +0.145 / +0.075 ns
+     - +0.193 / +0.103 / +0.049 ns
+   * - slowest data pin, slow corner, func and shift
+     - 1.260 ns
+     - 1.129 ns (``_44269_/C``, ``make slew-report``)
+   * - slowest data pin, typical / fast
+     - 0.705 / 0.450 ns
+     - 0.684 / 0.448 ns
+   * - clock skew, sign-off / core and worst group (``check_skew.py``)
+     - 0.485 / 0.465 and 0.367 ns
+     - 0.430 / 0.395 and 0.398 ns
+   * - standard cells / utilization
+     - 921,603 um2 / 51.88%
+     - 882,822 um2 / 50.54%
+   * - hold buffers
+     - 0.53%
+     - 0.55%
+   * - power, func window (typical)
+     - 64.60 mW
+     - 63.98 mW
+   * - static IR, func window (typical)
+     - 0.441%
+     - 0.444%
+   * - static IR, shift at 1.25 times (typical)
+     - 0.885% VDD, 0.801% VSS
+     - 0.910% VDD, 0.848% VSS
+   * - static IR, worst corner, func / shift at 1.25 times (slow)
+     - 0.448% / 0.953%
+     - 0.453% / 0.981% (``make power-corners``)
+   * - routed wire length
+     - 3,913,560 um
+     - 3,776,978 um
+   * - diodes placed by the diode stage, routes it rewrote
+     - 3, 129
+     - 4, 69
+
+Four slacks fall by more than 0.05 ns, and run 36 reads each from its path:
+
+- Func setup at all three corners: the worst path is now the input ``core_if_req`` into
+  tag macro 1's ``A_WEN``. The fourth ECO round put a delay cell (``hold31941``, 0.39 ns
+  at the slow corner) on the branch that this pin shares with ``A_ADDR[2]``, whose hold at
+  the fast corner had missed by 2 ps. Release 1.2's worst path, engine 1's grant fan-out,
+  is not the worst.
+- Shift setup at the slow and typical corners: the register of ``ahb_haddr[4]`` lies
+  880 um from its pin on the south edge, and its net runs through one ``sg13g2_buf_1``
+  halfway that drives 157 fF, with a 1.0 ns edge at the slow corner. The path keeps
+  3.48 ns.
+
+Func hold at the typical corner is 0.0499 ns below release 1.2's, on the slice table's
+``A_DIN`` as before. The transition margin costs no slack that the table shows.
+
+Views
+~~~~~
+
+The LEF and the six Liberty views in ``views/`` were rebuilt from the new layout. In the
+LEF only the antenna figures of the pins changed (the metal and cut areas of the routes
+to each pin, and the gate areas behind 62 inputs); pins, outline and obstruction are
+release 1.2's. In the Liberty views the pin capacitances and arcs moved with the new
+placement (for example ``ahb_hready``, 3.7 fF where release 1.2 had 5.0 fF). ``make
+check-views`` passes every arc within 0.7 ps of flat timing.
 
 Release 1.2
 -----------

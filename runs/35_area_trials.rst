@@ -18,8 +18,7 @@ not add), and each such net classed by its pins and its half-perimeter in the pl
 database:
 
 ==================================  =====  =======  ==========================
-nets (fan-out is pins at the tree's
-leaves)                             nets   buffers  limit that binds
+nets (fan-out: pins at the leaves)  nets   buffers  limit that binds
 ==================================  =====  =======  ==========================
 fan-out above 64                    98     3,465    fanout 8, then slew
 fan-out 9 to 64                     699    2,579    fanout 8
@@ -57,7 +56,7 @@ B      as A, target density 0.7                        7,497     1,250     +0.01
 C      as A, ``-keep_resize_below_overflow 0.3``       not read  not read  not run     not run         +9.67% at placement
 A2     as A, power recovery after the clock tree       7,714     1,379     +0.014 /    5,053,017       894,359 (50.94%)
                                                                            -0.011
-T      tie cells shared, 40 um square (placement only)  7,714    1,379     not run     not run         not read
+T      tie cells shared, 40 um square, placement only  7,714     1,379     not run     not run         not read
 =====  ==============================================  ========  ========  ==========  ==============  =================
 
 Global routing overflowed nowhere. Metal2 demand was 54.16% of its resource in release

@@ -36,6 +36,11 @@ run  design  die, um      stage    func WNS  func TNS  hold      overflow  DRC  
 32   RTL     2176 x 1360  diodes   +0.177    0.00      +0.050    0         (o)      921,603
 33   RTL     2176 x 1360  diodes   +0.177    0.00      +0.050    0         (p)      921,603
 34   RTL     2176 x 1360  diodes   +0.177    0.00      +0.050    0         (q)      921,603
+35   RTL     2176 x 1360  groute   +0.012    0.00      +0.074    0         not run  889,796 (r)
+36   RTL     2176 x 1360  groute   +0.012    0.00      +0.084    0         not run  881,614 (s)
+36   RTL     2176 x 1360  routed   -0.22     not read  +0.03     0         0 (d)    (l)
+36   RTL     2176 x 1360  diodes   +0.068    0.00      +0.029    0         (t)      882,822
+37   RTL     2176 x 1360  diodes   +0.068    0.00      +0.029    0         (u)      882,822
 ===  ======  ===========  =======  ========  ========  ========  ========  =======  ===========
 
 (a) measured after the repair_timing trial on that database.
@@ -74,6 +79,12 @@ run  design  die, um      stage    func WNS  func TNS  hold      overflow  DRC  
     byte in views and picture with run 32, and its release run (runs/33_release_1v2.rst).
 (q) ``make signoff`` from a clean clone of release 1.2, compared with run 33's build
     (runs/34_clean_release_1v2.rst).
+(r) trial B of run 35 (tie cells shared, density 0.7), the setting that release 1.3 took;
+    the cell area is at global route (runs/35_area_trials.rst).
+(s) the cell area at the shift-mode hold repair after global route (50.50%).
+(t) release 1.3: shared tie cells, density 0.7, power recovery, a fourth ECO round and the
+    macro output stage; SIGNOFF PASS, utilization 50.54% (runs/36_release_1v3.rst).
+(u) ``make signoff`` in a clone, compared with run 36's build (runs/37_clean_release_1v3.rst).
 
 Records: 01_stub_place.rst, 02_engines.rst (synthesis only), 03_first_real_place.rst,
 04_outline_and_repair.rst, 05_scan_enable_tree.rst, 06_place.rst, 07_port_buffers.rst,
@@ -106,7 +117,9 @@ kept in the flow),
 32_rebuild_clock_leaves.rst (the third rebuild, with smaller clock-tree cells: SIGNOFF
 PASS, 51.88%; release 1.2), 33_release_1v2.rst (release 1.2 rebuilt on a new machine and
 its release run), 34_clean_release_1v2.rst (``make signoff`` from a clean clone of
-release 1.2),
+release 1.2), 35_area_trials.rst (where release 1.2's placement buffers come from, and
+four placement trials), 36_release_1v3.rst (release 1.3: three starts, the recorded and
+release runs), 37_clean_release_1v3.rst (``make signoff`` in a clone of release 1.3),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
@@ -114,7 +127,9 @@ changed; run 26 changed a copy. Run 27 added the diode stage's five diodes to it
 release 1.1. Run 29 measured release 1.1's first routed database, and run 30 rebuilt the
 layout from placement, which missed the utilization target; run 31 tried again in a
 scratch clone and was not kept. Run 32 rebuilt it a third time, and that layout is
-release 1.2; runs 33 and 34 rebuilt it from the release commit.
+release 1.2; runs 33 and 34 rebuilt it from the release commit. Run 35 traced release
+1.2's placement buffers to their nets and tried four placement settings, run 36 rebuilt
+the layout from placement as release 1.3, and run 37 rebuilt it in a clone.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -142,4 +157,8 @@ run  what ran                         result
 33   release 1.2, --release           SIGNOFF PASS, 31 passed; views and picture equal
 33   own checks, production March     all pass; 12 of 12 faults; slow and fast SDF pass
 34   make signoff, clean clone        SIGNOFF PASS, 30 passed; byte-identical layout
+35   placement trials                 tie sharing and density 0.7 chosen; 50.78% at groute
+36   release 1.3, record, release     SIGNOFF PASS; 50.54%, 63.98 mW, slowest pin 1.129 ns
+36   own checks, production March     all pass; 12 of 12 faults; slow and fast SDF pass
+37   make signoff in a clone          SIGNOFF PASS, 30 passed; byte-identical layout
 ===  ===============================  ==================================================

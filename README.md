@@ -11,85 +11,85 @@ built in IHP SG13G2 for 120 MHz, with staggered-clock scan in three groups.
 
 ![Routed layout](runs/barometer_final.png)
 
-The picture shows the routed layout of release 1.2 (run 32) at 3 um a pixel without fill
-cells (`flow/picture.py`). The caches' macros are in the north-west (instruction) and
-north-east (data) corners, and the three scheduler macros along the south edge. Flops are
-coloured by scan group (blue 0, red 1, green 2).
+The routed layout of release 1.3 (run 36, `flow/picture.py`, fill left out). The caches'
+macros are in the north-west and north-east corners and the scheduler's along the south
+edge. Flops are coloured by scan group (blue 0, red 1, green 2).
 
 ## Status
 
-The RTL is frozen, and the die is fixed at 2,176 x 1,360 um. **Release 1.2 (commit
-412aa84) is the handed-off layout.**
+The RTL is frozen, and the die is fixed at 2,176 x 1,360 um. **Release 1.3 (commit
+72cd41b) is the handed-off layout.**
 
 - The release run in the working folder gave **SIGNOFF PASS barometer: 31 passed; not
-  applicable: frozen, levels, faults**, and every own check and the production March
-  passed (run 33).
-- `make signoff` from a clean clone of the release commit gave **SIGNOFF PASS barometer:
-  30 passed; not applicable: lock, frozen, levels, faults** and rebuilt the layout byte
-  for byte (run 34).
+  applicable: frozen, levels, faults**, and every own check, the production March and the
+  trial top passed (run 36).
+- `make signoff` in a clone gave **SIGNOFF PASS barometer: 30 passed; not applicable:
+  lock, frozen, levels, faults** (run 37). The clone was made at 65fa2dd with an empty
+  `HOME` and advanced to 72cd41b with its build kept, so it was not started empty at the
+  release commit. Its build is byte-identical to the working folder's.
 
-Release 1.2 closed the transition limit (1.263 ns on every data net in both modes), the
-fit of the flow's wire figures to the sign-off extraction per corner, and the utilization
-target. The gap between the flow's estimates and sign-off, the flow's own extraction and
-the other weaknesses below stay open. `signoff/pending` lists no open item. The earlier
-releases, and what each release changed, are described in the Barometer-OST releases.
+Release 1.3 closed the area and power recovery on the frozen RTL (882,822 um2 of standard
+cells, 50.54%, against 921,603 um2 in release 1.2, and 63.98 mW against 64.60 mW), and the
+transition margin (the slowest data pin reads 1.129 ns against 1.263 ns). The gap between
+the flow's estimates and sign-off, the flow's own extraction and the other weaknesses
+below stay open. `signoff/pending` lists no open item. The earlier releases, and what each
+release changed, are described in the Barometer-OST releases.
 
 ## Results
 
-The figures are those of release 1.2 at commit 412aa84, from runs 32 to 34, except where
-a row names an earlier run. Run 32 built the layout from the RTL of commit 982e66e and
-measured it before the release commit. Run 33 rebuilt it from the release commit byte for
-byte in its views and picture, and run 34 rebuilt it from a clean clone. Runs 17 and 18
-measured the RTL, unchanged since, and run 12's netlists (release 1.0). Timing is the
+The figures are those of release 1.3 at commit 72cd41b, from runs 36 and 37, except
+where a row names an earlier run. Run 36 built the layout from the RTL of commit 982e66e,
+recorded its figures and made the release run, and run 37 rebuilt it in a clone. Runs 17
+and 18 measured the RTL, unchanged since, and run 12's netlists (release 1.0). Timing is the
 sign-off command's, with its own extraction, propagated clocks, 5% derate and 0.25 ns
 setup uncertainty. Power and IR figures rest on the kit's SRAM Liberty views, whose fast
 view is at -55 C where the corner is at -40 C.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, twelve runs on the RTL | pass | pass | 33 |
-| port logs of the RTL and both netlists, same traffic | equal | equal, 198,261 lines (`+test=random +seed=7`), not run on release 1.2's netlist | 17, `make replay-compare` |
-| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | 33, `+test=workload` |
-| idle cycles per word | 14 | 14 | 33, `+test=workload` |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | 33 |
+| bench, twelve runs on the RTL | pass | pass | 36 |
+| port logs of the RTL and both netlists, same traffic | equal | equal, 198,261 lines (`+test=random +seed=7`), not run on release 1.3's netlist | 17, `make replay-compare` |
+| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | 36, `+test=workload` |
+| idle cycles per word | 14 | 14 | 36, `+test=workload` |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | 36 |
 | surviving mutants equal to the design at their ports | proved | 9 of 9 proofs | 18, `make formal` |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | 33 |
-| bench on the synthesized and final netlists, four starts | pass | 24 of 24 | 33 |
-| equivalence, crossings, structure, size | pass | pass | 33 |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | 36 |
+| bench on the synthesized and final netlists, four starts | pass | 24 of 24 | 36 |
+| equivalence, crossings, structure, size | pass | pass | 36 |
 | protocol models | no error or deadlock in 5 min | 123 s and 29 s | `make model`, earlier machine |
-| cells after synthesis, ENGINES = 2, buffers aside | 62,000 (twice the planned 31,000) | 40,259 (46,204 with buffers, 58,357 placed) | 33 |
-| macro area | at least 579,800 um2 | 579,854 um2 | 33 |
-| die area | 2,959,000 to 2,960,000 um2 | 2,959,360 um2 | 33 |
-| utilization, cells and macros over the core | 52% | 51.88% | 33, `check_utilization.py` |
-| setup, func, slow / typical / fast | 0 | +0.177 / +1.164 / +1.650 ns | 33 |
-| hold, func, slow / typical / fast | 0 | +0.242 / +0.145 / +0.050 ns | 33 |
-| setup, shift, slow / typical / fast | 0 | +3.847 / +4.849 / +5.373 ns | 33 |
-| hold, shift, slow / typical / fast | 0 | +0.242 / +0.145 / +0.075 ns | 33 |
-| data-net transition, slow corner, both modes | 1.263 ns | 1.260 ns (`_58182_/A`) | 33, 32 `make slew-report` |
-| slew, capacitance, fanout, port buffers | none over | none over | 33 |
-| clock skew at the registers | 0.6 ns | 0.485 ns | 33 |
-| clock-pin slew (typical) | 150 ps | 108.1 ps | 33 |
-| skew per domain and shift group | 0.6 ns | 0.465 ns core, 0.367 ns worst group | 33, `check_skew.py` |
-| largest scan group share | 40% | 37.2% (group 2) | 33, `check_scan.py` |
-| scan chains balanced | within 2% | 876 and 875 flops | 33, `check_scan.py` |
-| scan shift through every chain, final netlist | pass | 0 wrong bits | 33, `scan_tb.sv` |
-| no control output unknown after reset (Icarus, four states) | pass | pass | 33, `reset_tb.v` |
-| hold buffers, share of cell area | 8% | 0.53% (301 cells) | 33, `check_holdshare.py` |
-| power, func workload window (typical) | none | 64.60 mW | 33 |
-| static IR, func window, worst corner | 1.6% at the peak | 0.448% (slow), 0.441% (typical) | 32 `make power-corners`, 33 |
-| static IR, shift, alternating pattern, 1.25 times, worst corner | 1.6% | 0.953% (slow), 0.885% VDD (typical) | 32 `make power-corners`, 33 `check_ir_shift.py` |
-| routing rules, antennas, grid, placement, macros | clean | pass | 33 |
-| LVS and DRC (kit deck) | clean | pass | 33 |
-| timing views against flat timing | 5 ps | 0.9 ps worst, every arc | 33, `make check-views` |
-| committed LEF and Liberty views against the rebuilt ones | 1% | 7 of 7 byte-identical | 33, `cmp` |
-| abstract routed in a trial top | no violation or open | 0 violations, 533 of 533 pins, grid on all 85 supply pins | 33, `make trial-top` |
-| antenna figures on every signal pin of the abstract | present | 533 of 533 (246 gate, 287 diffusion areas) | 33, `check_lef.py` |
-| router's antenna check on the trial top | no violation | 0 nets, 246 of 246 block inputs read as gates | 33, `make trial-top` |
-| production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 33, `make production-march` |
-| `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS in 3 h 29 min, layout byte-identical | 34 |
-| netlist with supply pins against the LVS netlist | equal, every supply pin on its rail | equal, 372,821 supply pins on their rails | 33, `make check-pg` |
-| strict reading of the kit's antenna deck | no gate over 200 | 0 markers | 33, `make antenna-strict` |
-| diode stage within its scope | no cell moved, no pins changed but the diodes' | 3 diodes, 3 nets joined, 129 other routes rewritten | 33, `make check-eco-scope` |
+| cells after synthesis, ENGINES = 2, buffers aside | 62,000 (twice the planned 31,000) | 40,259 (46,204 with buffers, 53,439 placed) | 36 |
+| macro area | at least 579,800 um2 | 579,854 um2 | 36 |
+| die area | 2,959,000 to 2,960,000 um2 | 2,959,360 um2 | 36 |
+| utilization, cells and macros over the core | 52% (50.7% aimed at) | 50.54% (882,822 um2 of standard cells) | 36, `check_utilization.py` |
+| setup, func, slow / typical / fast | 0 | +0.068 / +1.050 / +1.586 ns | 36 |
+| hold, func, slow / typical / fast | 0 | +0.193 / +0.095 / +0.029 ns | 36 |
+| setup, shift, slow / typical / fast | 0 | +3.480 / +4.685 / +5.364 ns | 36 |
+| hold, shift, slow / typical / fast | 0 | +0.193 / +0.103 / +0.049 ns | 36 |
+| data-net transition, slow corner, both modes | 1.263 ns (1.20 ns aimed at) | 1.129 ns (`_44269_/C`) | 36, `make slew-report` |
+| slew, capacitance, fanout, port buffers | none over | none over | 36 |
+| clock skew at the registers | 0.6 ns | 0.430 ns | 36 |
+| clock-pin slew (typical) | 150 ps | 104.5 ps | 36 |
+| skew per domain and shift group | 0.6 ns | 0.395 ns core, 0.398 ns worst group | 36, `check_skew.py` |
+| largest scan group share | 40% | 37.2% (group 2) | 36, `check_scan.py` |
+| scan chains balanced | within 2% | 876 and 875 flops | 36, `check_scan.py` |
+| scan shift through every chain, final netlist | pass | 0 wrong bits | 36, `scan_tb.sv` |
+| no control output unknown after reset (Icarus, four states) | pass | pass | 36, `reset_tb.v` |
+| hold buffers, share of cell area | 8% | 0.55% (297 cells) | 36, `check_holdshare.py` |
+| power, func workload window (typical) | below 64.60 mW (an aim) | 63.98 mW | 36 |
+| static IR, func window, worst corner | 1.6% at the peak | 0.453% (slow), 0.444% (typical) | 36 |
+| static IR, shift, alternating pattern, 1.25 times, worst corner | 1.6% | 0.981% VDD (slow), 0.910% VDD (typical) | 36 `make power-corners`, `check_ir_shift.py` |
+| routing rules, antennas, grid, placement, macros | clean | pass | 36 |
+| LVS and DRC (kit deck) | clean | pass | 36 |
+| timing views against flat timing | 5 ps | 0.7 ps worst, every arc | 36, `make check-views` |
+| committed LEF and Liberty views against the rebuilt ones | 1% | 7 of 7 pass (`rebuilt`) | 36 |
+| abstract routed in a trial top | no violation or open | 0 violations, 533 of 533 pins | 36, `make trial-top` |
+| antenna figures on every signal pin of the abstract | present | 533 of 533 (246 gate, 287 diffusion areas) | 36, `check_lef.py` |
+| router's antenna check on the trial top | no violation | 0 nets, 246 of 246 block inputs read as gates | 36, `make trial-top` |
+| production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 36, `make production-march` |
+| `make signoff` in a clone | SIGNOFF PASS | SIGNOFF PASS, own checks and production March pass, layout byte-identical; the clone was advanced from 65fa2dd with its build kept | 37 |
+| netlist with supply pins against the LVS netlist | equal, every supply pin on its rail | equal, 356,437 supply pins on their rails | 36, `make check-pg` |
+| strict reading of the kit's antenna deck | no gate over 200 | 0 markers | 36, `make antenna-strict` |
+| diode stage within its scope | no cell moved, no pins changed but the diodes' | 4 diodes, 69 other routes rewritten | 36, `make check-eco-scope` |
 | flow estimates against sign-off, func WNS, slow corner | within 0.1 ns (an aim) | global route 0.172 ns, placement 0.065 ns (release 1.1's database) | 32, `make rc-compare` |
 
 ## Open weaknesses
@@ -101,25 +101,28 @@ view is at -55 C where the corner is at -40 C.
 - The flow's own extraction, which the skew and shift drop checks read, is not matched to
   the sign-off command's. On run 30's routed database it read +0.16 ns where sign-off read
   -0.189 ns.
-- The slowest data pin keeps 3 ps under the transition limit, and a chip that times the
-  block on other parasitics may read it over.
-- The layout is 3,420 um2 under the utilization target. The back end keeps every buffer
-  and tie cell it placed (5,530 tie cells, run 19) and recovers no area after the timing
-  ECO, so a later change that adds cells has little room.
-- The power window is chosen by its content (every engine mid-slice, a refill stalled on
-  the bus), not as the busiest 400 ns, so its figure follows the random draw. The
-  replayable traffic moved it from 70.39 to 68.12 mW (run 17).
+- The ECO's timer, with three corners in one session, read a port path into tag macro 1
+  22 ps more optimistic in hold than sign-off, and a macro output 0.09 fF under sign-off's
+  load. A fourth ECO round and a macro output stage cover both (run 36), and the delay
+  cell that the fourth round added makes that port path the worst func setup path
+  (+0.068 ns).
+- Power recovery after the clock tree turned two placement buffers (an `sg13g2_buf_16` and
+  an `sg13g2_buf_8`) into `sg13g2_dlygate4sd3_1` delay cells, one of them on the core reset
+  tree, where it takes 1.39 ns. That path keeps 1.9 ns of recovery slack (run 36).
+- Placement still leaves 7,497 buffers, most on nets of more than eight pins from the
+  frozen RTL's read multiplexers and the core reset (run 35).
+- The power window is chosen by its content, not as the busiest 400 ns, so its figure
+  follows the random draw (run 17).
 - Timing ECO rounds 1 and 2 repair setup to 0.05 ns and leave nets over a limit to
   round 3, because with buffering and 0.2 ns in round 1 the resizer stopped in round 2
   (RSZ-0074). The cause inside the tool was not found (runs 15 and 16).
 - The production March runs with injected faults are two-state (Verilator), and the
   delay-annotated runs check no setup or hold and leave wire delays out (run 22).
 - The abstract's obstruction reaches the outline around each pin, so a router joins the
-  south pins edge to edge only. A tool that needs an overlap would read them as open,
-  though the kit's DRC found them clean (run 25).
+  south pins edge to edge only (run 25).
 - The detailed router rewrites short pieces of other nets whenever it runs on a routed
-  database, so the diode stage's scope check holds the cells and each net's pins rather
-  than the routes (run 27).
+  database (69 routes in the diode stage, run 36).
+- `flow/macro_loads.tcl` repeats the diode stage's legalize, reroute and fill steps.
 
 ## Tools
 
@@ -144,6 +147,7 @@ The IHP SG13G2 kit must be installed under `$PDK_ROOT`, and ORFS's platform file
 | `make place` | synthesis, floorplan, power grid, scan replacement, placement, placed timing |
 | `make check-floorplan`, `make early` | floorplan and scan targets, and the sign-off command's constraint checks, on the placed database |
 | `make gds` | scan stitching, clock trees, routing, three timing ECO rounds, diode stage, GDS |
+| `make area-report` | cells and area by kind and by the stage that added them |
 | `make rc-fit`, `make rc-compare` | fit the flow's wire figures to the sign-off extraction, and measure the estimators |
 | `make slew-report`, `make power-corners` | slowest transitions per mode and corner, and power and IR per corner |
 | `make views`, `make views-commit`, `make check-views` | hand-off views in `build/barometer/views/`, copy to `views/`, compare with flat timing |
@@ -170,6 +174,6 @@ committed.
   record of each run that decided something.
 
 Releases are not tagged, because a clone of the landed history carries no tags. To build
-release 1.0, 1.1 or 1.2 with its views, run `make signoff` in a clone of cb14d36, ba2bc22
-or 412aa84 (runs 24, 28 and 34). The commits after 412aa84 change records and documents
-only.
+release 1.0, 1.1, 1.2 or 1.3 with its views, run `make signoff` in a clone of cb14d36,
+ba2bc22, 412aa84 or 72cd41b (runs 24, 28, 34 and 37). The commits after 72cd41b change
+records and documents only.
