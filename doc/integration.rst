@@ -181,6 +181,23 @@ invalidated their tags, and the cores must wait for ``ready`` before their first
 it to the safety manager, and read the first failing slice through the ring before you
 reset the core domain, because the reset clears the results.
 
+From release 1.5 ``core_fault`` also rises when a pass has counted 600,000 cycles (5 ms at
+120 MHz) without ending, which happens when the cores leave fewer idle cycles than the
+test needs. Read S3 to tell the two causes apart:
+
+==============  ===============  ==============================================
+``core_fault``  S3 bit 8         Cause
+==============  ===============  ==============================================
+high            high             a slice failed, bits 7:0 give its table entry
+high            low              the pass timed out, the memories are untested
+low             low              no fault since the last clear or core reset
+==============  ===============  ==============================================
+
+A time-out holds ``core_fault`` high until the pass ends, and a fault clear sent before
+then has no effect. Give the cores idle cycles, or disable the test and run production
+test in a service window, and send the fault clear after S3 bits 16:9 (pass count) have
+moved on.
+
 Scan
 ----
 
@@ -224,7 +241,8 @@ To run the online test:
 2. Send one frame with the cache windows and enables in S0 and S1 bit 0 (test enable) set.
    The walk of the default slice table starts once the core domain has the setting.
 3. Watch ``core_fault``. Read S3 with any later frame: bit 8 says that a slice has failed,
-   bits 7:0 give the first failing table entry and bits 16:9 the number of passes.
+   bits 7:0 give the first failing table entry and bits 16:9 the number of passes. With
+   bit 8 low, a high ``core_fault`` is a pass time-out (release 1.5).
 4. Clear a fault with S1 bit 1 in one frame, after the first failing slice has been read.
 
 To run the production test, which destroys the contents of every memory:

@@ -66,7 +66,7 @@ Port                            Dir  Bits  Function
 ``core_rf0_we``                 in   1     write enable
 ``core_rf0_wa[4:0]``            in   5     write address
 ``core_rf0_wdata[31:0]``        in   32    write data
-``core_fault``                  out  1     a slice has failed since the last fault clear or core reset
+``core_fault``                  out  1     a slice has failed, or a pass has run past its time-out, since the last fault clear or core reset
 ==============================  ===  ====  =============================================
 
 South edge: AHB-Lite master
@@ -267,7 +267,8 @@ S1, test control (8 bits)
      - test enable as delivered
    * - 1
      - fault clear, acts once for each frame that carries 1
-     - ``core_fault``
+     - ``core_fault``: a slice has failed, or from release 1.5 a pass has counted 600,000
+       cycles without ending
    * - 2
      - production start, acts once for each frame that carries 1 and is ignored while
        production test runs
@@ -330,7 +331,8 @@ S3, results (72 bits, read only)
    * - 7:0
      - first failing slice (table entry)
    * - 8
-     - a slice has failed since reset or fault clear
+     - a slice has failed since reset or fault clear (``core_fault`` with this bit low
+       means a pass time-out)
    * - 16:9
      - pass count
    * - 36:17
@@ -351,6 +353,13 @@ The largest slice length counts the cycles, from the first request of a slice to
 grant, in which the engine was granted or made no request. Divided by 16 it gives the idle
 cycles spent on each word, whose limit is given in the Barometer-OST specification, Test
 of one slice. A production test failure does not set ``core_fault`` or the slice fields.
+
+``core_fault`` has two causes. A slice failure sets it together with bits 7:0 and 8. From
+release 1.5 a pass time-out sets it alone: when the running pass has counted 600,000 of the
+cycles that bits 36:17 count, ``core_fault`` rises at the next clock edge and is set again
+in every cycle until the pass ends, so a fault clear has no effect until then. A pass of
+exactly 600,000 counted cycles raises nothing. The Barometer-OST specification, Results,
+gives the cases of production test, resets and scan.
 
 Where requests meet
 -------------------
@@ -414,6 +423,12 @@ Where requests meet
    * - Fault clear in the cycle in which a slice fails
      - The failure stands. ``core_fault`` stays set, and the failing slice becomes the
        first failing slice.
+   * - Fault clear while the running pass is past its time-out (release 1.5)
+     - No effect. ``core_fault`` stays set until the pass ends and a later fault clear
+       arrives.
+   * - Production start while the running pass is past its time-out (release 1.5)
+     - Production test runs as usual and its count starts again from 0 after it.
+       ``core_fault`` stays set until a fault clear.
 
 Resets
 ------

@@ -349,6 +349,22 @@ failing slice is recorded, and a failure in the cycle of a fault clear stands. T
 count, the length of the last pass and the largest slice length are read through the
 results station of the ring.
 
+From release 1.5 a pass that runs too long also sets ``core_fault``. The scheduler counts
+the cycles of the running pass in which the walk is enabled or a slice is running, which
+are the cycles that the length of the last pass reports. In every cycle in which that
+count already stands at 600,000 or more, ``core_fault`` is set at the clock edge that ends
+the cycle. It therefore rises one cycle after the pass's 600,000th counted cycle, unless
+that cycle ended the pass, and a pass that ends in exactly 600,000 counted cycles raises
+nothing. While the count stays at or above the limit, a fault clear does not clear
+``core_fault``, by the same rule that lets a failure in the cycle of a clear stand. Once
+the pass has ended, the count is back at 0 and a fault clear clears ``core_fault`` as
+before. The count saturates at 2^20 - 1, which is above the limit, and it holds while the
+test is disabled and no slice runs, so ``core_fault`` stays set through both. The slice
+fields (S3 bits 7:0 and 8) do not change, so ``core_fault`` high with S3 bit 8 low tells
+the system that a pass timed out. The time-out adds no register. It is made from spare
+cells by a change of metal and vias alone on the layout of release 1.4 (Release 1.5
+time-out below).
+
 Throughput
 ~~~~~~~~~~
 
@@ -374,6 +390,11 @@ and the figures hold under any traffic that leaves a quarter of the cycles idle.
 of the table and the result writes add to them. The testbench's workload run, with two
 engines and three quarters of the cycles busy, measures 205,068 cycles for a pass and 14
 idle cycles a word.
+
+Under heavier traffic a pass runs longer, and with no idle cycle at all a slice waits and
+the pass never ends. The system would then take its memories as tested every 5 ms when
+they are not, so from release 1.5 the time-out of the Results section sets ``core_fault``
+after 600,000 counted cycles.
 
 Production test
 ---------------
@@ -412,7 +433,10 @@ progress and any ring access finish, sets the caches to hold ``ready`` low, and 
 until neither cache has an accepted request outstanding. It then starts the production
 test of all engines and collects the results. At the end it writes the default table,
 tells both caches to invalidate, and starts a new pass from entry 0. A production test
-failure does not set ``core_fault``.
+failure does not set ``core_fault``. The pass count of the time-out clears when production
+test starts to run, so a ``core_fault`` set by a time-out stays set through production
+test until a fault clear, and the pass after it is counted from 0. The default table fill
+counts no cycles, because the walk is not enabled while it runs.
 
 The ring can read or write one word of any scheduler macro through the table access
 station.
@@ -502,7 +526,9 @@ then carry ``clk`` and the ring net ``ring_clk``, and the tester pulses these cl
 the synchronized resets stay inactive. Capture is not timed as a mode of its own, because
 its paths are the func paths at tester speed. The tester keeps ``clk`` and ``ring_clk``
 low at both changes of ``scan_en``, to avoid a short pulse through a multiplexer. Both
-domains must be reset after scan, before the block is used.
+domains must be reset after scan, before the block is used. A shifted-in state can hold a
+time-out count of 600,000 or more, so ``core_fault`` may be high after a capture until that
+core reset.
 
 Resets
 ------
@@ -520,8 +546,8 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 The caches, register files, engines, scheduler and the core side of the ring go to their
-reset state. Slices in progress are lost, ``core_fault`` clears, and the ring reads the
-core results as invalid. After the reset ends the caches invalidate and the scheduler
+reset state. Slices in progress are lost, ``core_fault`` and the time-out's count clear,
+and the ring reads the core results as invalid. After the reset ends the caches invalidate and the scheduler
 writes the default table. The ring side then sends its last S0, S1 and S2 shadows again,
 with their commands masked, and the configuration returns without a new frame.
 
@@ -538,7 +564,7 @@ Ring reset alone
 
 The ring stations and the ring side of ``config_ring`` reset, and a frame in progress is
 lost. A ring in reset launches no update. The core domain keeps its settings, and the
-caches and the online test run on. The transfer register that holds an update for the core
+caches and the online test run on. The time-out's count and ``core_fault`` are unchanged. The transfer register that holds an update for the core
 domain has no reset, and an update already launched arrives whole. The flop that samples
 ``ring_sel`` resets to 1, and a station copies to its shadow only on a fall that follows a
 rise seen since its reset ended. A reset in mid-frame therefore cannot apply a partial

@@ -48,12 +48,16 @@ for inst in block.getInsts():
     if inst.getMaster().getName().startswith("sg13g2_decap"):
         fill(inst.getBBox(), b"\xe8\xe2\xc0")
 clusters = {}
+used = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.getType() == "CORE_SPACER":
         continue
     if inst.getName().startswith("spare_"):
-        clusters.setdefault(inst.getName().split("_")[1], []).append(inst.getBBox())
+        cluster = inst.getName().split("_")[1]
+        clusters.setdefault(cluster, []).append(inst.getBBox())
+        if any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms()):
+            used.setdefault(cluster, []).append(inst.getName())
         continue
     if master.isBlock():
         fill(inst.getBBox(), b"\xb0\xb0\xb8")
@@ -64,11 +68,15 @@ for inst in block.getInsts():
         fill(inst.getBBox(), b"\xa8\xa8\xa8")
 
 # Mark each spare cluster with a black square of 24 um
-for boxes in clusters.values():
+# A cluster with a spare in use by a metal-only fix is drawn orange and twice
+# the size.
+for cluster, boxes in clusters.items():
     x = sum((box.xMin() + box.xMax()) // 2 for box in boxes) // len(boxes)
     y = sum((box.yMin() + box.yMax()) // 2 for box in boxes) // len(boxes)
-    half = 12 * block.getDbUnitsPerMicron()
-    fill(odb.Rect(x - half, y - half, x + half, y + half), b"\x00\x00\x00")
+    half = (24 if cluster in used else 12) * block.getDbUnitsPerMicron()
+    fill(odb.Rect(x - half, y - half, x + half, y + half), b"\xff\x90\x00" if cluster in used else b"\x00\x00\x00")
+    if cluster in used:
+        fill(odb.Rect(x - half, y - half, x + half, y + half), b"\x00\x00\x00", outline=True)
 
 # Mark the signal pins
 for term in block.getBTerms():
@@ -93,3 +101,6 @@ with open(image, "wb") as out:
     out.write(chunk(b"IEND", b""))
 print(f"picture: wrote {image} ({width} x {height} px): flops blue, red and green by group 0, 1 and 2, "
       f"{len(clusters)} spare clusters black, decap cells pale")
+if used:
+    print(f"picture: {sum(len(names) for names in used.values())} spares in use in clusters "
+          f"{', '.join(sorted(used, key=int))}, drawn orange")
