@@ -272,7 +272,7 @@ would stop. Release 1.4 fixes them, and what stays open is listed in the README.
      - No ``make signoff`` had started from an empty folder at the release commit.
      - moderate
      - The release commit is rebuilt from an empty clone with an empty ``HOME``.
-     - * run 40
+     - * run 40 (SIGNOFF PASS, same layout)
    * - H6
      - The diode and macro-output stages each carried their own copy of the legalize,
        reroute and fill steps.
@@ -280,3 +280,38 @@ would stop. Release 1.4 fixes them, and what stays open is listed in the README.
      - One set of procedures in ``flow/patch.tcl``, used by both stages, the timing ECO
        and detailed routing.
      - * the rebuild (run 38)
+
+Release 1.4 specification finding
+---------------------------------
+
+The finding below is a fault of the specification that release 1.4 was built to. Release
+1.5 fixes it by a change of metal and vias alone on release 1.4's layout (Barometer-OST
+specification, Results). Bench runs named here are those of the patched bench, and the
+unit bench is the scheduler's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Item
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The 5 ms bound on a pass holds only while a quarter of the cycles are idle. A core
+       that fetches a hit in every cycle keeps the first slice waiting, and the pass never
+       ends. S3 gives a pass length only when a pass ends and ``core_fault`` stays low, so
+       the system takes its memories as tested every 5 ms when they are not, a latent
+       fault of the safety mechanism.
+     - serious
+     - ``core_fault`` is also set in every cycle in which the running pass has counted
+       600,000 cycles or more, which a fault clear cannot undo until the pass ends. The
+       slice fields do not change.
+     - * ``+test=ring``: rise on counted edge 600,001 exactly, clear during the time-out,
+         test disabled with the count held, ring reset alone, capture mode, clear after
+         the pass ends
+       * ``+test=workload``: its 205,068-cycle pass raises nothing
+       * unit bench: passes of 600,000 and 600,001 counted cycles, the saturated count,
+         production start, default table fill, core reset
+       * ``tests/model/test_pass_timer.py``

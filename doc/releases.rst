@@ -7,8 +7,8 @@ carries no tags, so each one is named here by its commit. Every release was sign
 twice. The sign-off command's release run (``signoff run signoff/barometer.toml
 --release``) was made in the working folder with the specification's limits beside it, and
 ``make signoff`` was run from a clean clone of the release commit with an empty ``HOME`` and
-8 threads. The lock check does not apply outside the working folder, so the clean clone
-passes one check fewer.
+8 threads. The lock check applies only where the specification's limits lie beside the
+clone, so the clean clones of releases 1.0 to 1.3 passed one check fewer.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ passes one check fewer.
    * - 1.4
      - 52d1ea3
      - run 38
-     - run 40, not yet run
+     - run 40
      - spare cells, decap cells, hold-cell trim, metal-only ECO stage (trial in run 39)
    * - 1.3
      - 72cd41b
@@ -68,7 +68,10 @@ The release run in the working folder (run 38) gave::
 The project's own checks, ``make production-march``, ``make trial-top``, ``make
 check-views``, ``make check-pg``, ``make antenna-strict``, ``make check-eco-scope`` and
 ``make replay-compare`` passed on the same layout. ``make signoff`` from an empty clone of
-the release commit has not been run yet (run 40).
+the release commit (run 40) gave the same verdict with 31 checks passed, and rebuilt the
+same final database, netlist, DEF and views, byte for byte, and the same GDS apart from
+its dates. Its shift setup at the slow corner reads +3.682 ns, where run 38 gave
++3.798 ns. Its other figures equal run 38's.
 
 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,7 +115,7 @@ func setup, slow / typ / fast        +0.068 / +1.050 /     +0.147 / +1.166 /
                                      +1.586 ns             +1.638 ns
 func hold, slow / typ / fast         +0.193 / +0.095 /     +0.216 / +0.108 /
                                      +0.029 ns             +0.036 ns
-shift setup, slow / typ / fast       +3.480 / +4.685 /     +3.798 / +4.789 /
+shift setup, slow / typ / fast       +3.480 / +4.685 /     +3.682 / +4.789 /
                                      +5.364 ns             +5.338 ns
 shift hold, slow / typ / fast        +0.193 / +0.103 /     +0.236 / +0.129 /
                                      +0.049 ns             +0.062 ns

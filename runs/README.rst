@@ -45,6 +45,7 @@ run  design  die, um      stage    func WNS  func TNS  hold      overflow  DRC  
 38   RTL     2176 x 1360  routed   -0.41     not read  -0.01     0         0 (d)    (l)
 38   RTL     2176 x 1360  diodes   +0.147    0.00      +0.036    0         (v)      895,797
 39   RTL     2176 x 1360  metal    +0.148    0.00      +0.036    0         (w)      895,797
+40   RTL     2176 x 1360  diodes   +0.147    0.00      +0.036    0         (v)      895,797
 ===  ======  ===========  =======  ========  ========  ========  ========  =======  ===========
 
 (a) measured after the repair_timing trial on that database.
@@ -129,7 +130,8 @@ release 1.2), 35_area_trials.rst (where release 1.2's placement buffers come fro
 four placement trials), 36_release_1v3.rst (release 1.3: three starts, the recorded and
 release runs), 37_clean_release_1v3.rst (``make signoff`` in a clone of release 1.3),
 38_release_1v4.rst (release 1.4: four starts, the recorded and release runs),
-39_metal_eco_trial.rst (the metal-only ECO trial),
+39_metal_eco_trial.rst (the metal-only ECO trial), 40_clean_release_1v4.rst (``make
+signoff`` from an empty clone of release 1.4),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
@@ -141,7 +143,7 @@ release 1.2; runs 33 and 34 rebuilt it from the release commit. Run 35 traced re
 1.2's placement buffers to their nets and tried four placement settings, run 36 rebuilt
 the layout from placement as release 1.3, and run 37 rebuilt it in a clone. Run 38
 rebuilt the layout from placement with spare and decap cells as release 1.4, and run 39
-tried a metal-only ECO on a copy of it.
+tried a metal-only ECO on a copy of it. Run 40 rebuilt release 1.4 from an empty clone.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -176,4 +178,5 @@ run  what ran                         result
 38   release 1.4, record, release     SIGNOFF PASS; 50.99%, setup +0.147 ns, 657 pF decap
 38   own checks, production March     all pass; 12 of 12 faults; slow and fast SDF pass
 39   metal-only ECO trial             frozen base layers; SIGNOFF PASS, 31 passed; 69 nets rerouted
+40   make signoff, empty clone        SIGNOFF PASS, 31 passed; same layout, 3 h 13 min
 ===  ===============================  ==================================================

@@ -28,9 +28,9 @@ which the release run was made, and 52d1ea3 adds a fix to the production test's 
 - The metal-only ECO trial on a copy of the release layout, a spare delay cell taking an
   SRAM input onto its own branch, gave SIGNOFF PASS with its frozen base layers (run 39).
   It does not replace the released layout.
-- **Open:** `make signoff` from an empty clone of 52d1ea3 has not been run. It takes about
-  3.5 hours and is the next run (run 40). Release 1.3's clone run was not started empty
-  either (run 37).
+- `make signoff` from an empty clone of 52d1ea3 with an empty `HOME` gave the same
+  verdict and rebuilt the same final database, netlist, DEF and views byte for byte, in
+  3 h 13 min (run 40). Release 1.3's clone run was not started empty (run 37).
 
 Release 1.4 adds 72 spare-cell clusters within 150 um of every cell, 657 pF of decap cells
 placed before detailed routing, a scripted metal-only ECO stage, and the setup margin back
@@ -65,7 +65,7 @@ is at -40 C.
 | utilization, cells and macros over the core, decap left out | 52% (51.5% aimed at) | 50.99% (895,797 um2 of standard cells, spares in); 59.23% with decap | 38, `check_utilization.py` |
 | setup, func, slow / typical / fast | 0 (+0.10 ns aimed at, slow) | +0.147 / +1.166 / +1.638 ns | 38 |
 | hold, func, slow / typical / fast | 0 | +0.216 / +0.108 / +0.036 ns | 38 |
-| setup, shift, slow / typical / fast | 0 | +3.798 / +4.789 / +5.338 ns | 38 |
+| setup, shift, slow / typical / fast | 0 | +3.682 / +4.789 / +5.338 ns | 40 (run 38 gave +3.798 ns at slow) |
 | hold, shift, slow / typical / fast | 0 | +0.236 / +0.129 / +0.062 ns | 38 |
 | data-net transition, slow corner, both modes | 1.263 ns (1.20 ns aimed at) | 1.128 ns (`place28740/A`) | 38, `make slew-report` |
 | slew, capacitance, fanout, port buffers | none over | none over | 38 |
@@ -88,7 +88,7 @@ is at -40 C.
 | antenna figures on every signal pin of the abstract | present | 533 of 533 (246 gate, 287 diffusion areas) | 38, `check_lef.py` |
 | router's antenna check on the trial top | no violation | 0 nets, 246 of 246 block inputs read as gates | 38, `make trial-top` |
 | production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass (idle spares not annotated) | 38, `make production-march` |
-| `make signoff` from an empty clone of the release commit | SIGNOFF PASS | not run (run 40 is next) | - |
+| `make signoff` from an empty clone of the release commit | SIGNOFF PASS | SIGNOFF PASS, 31 passed; same layout and views | 40 |
 | spare cells, every standard cell within | 150 um of a cluster | 139.5 um, 72 clusters, 1,080 cells, 12,933 um2 | 38, `make check-spares` |
 | decap placed before detailed routing | 650 pF (specification, Decoupling) | 657.0 pF, 20,458 cells | 38 |
 | metal-only ECO trial on the release layout | SIGNOFF PASS, base layers frozen | SIGNOFF PASS, 31 passed; frozen 0 cells added, moved or resized, 69 nets rerouted; func hold at the slow corner +0.216 to +0.235 ns | 39, `make metal-eco-signoff` |
@@ -99,8 +99,10 @@ is at -40 C.
 
 ## Open weaknesses
 
-- `make signoff` from an empty clone of the release commit has not been run for release
-  1.4 (run 40 is next), nor for release 1.3.
+- `make signoff` from an empty folder has not been run for release 1.3 (run 37 kept its
+  build). Run 38's report was lost with its machine, so the cause of its shift setup
+  figure at the slow corner (+3.798 ns, against +3.682 ns in both rebuilds of run 40) is
+  not known.
 - The flow's estimates carry almost no bias, but their spread leaves their worst slack
   0.07 to 0.27 ns from sign-off's (runs 29, 30 and 32). In run 38 the fourth ECO round read
   a path 0.24 ns too fast, and the stage after it upsized a buffer on the sign-off
