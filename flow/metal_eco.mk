@@ -9,22 +9,28 @@ METAL_ECO = $(METAL_ECO_DIR)/final
 
 metal-eco: $(METAL_ECO).odb $(METAL_ECO).def $(METAL_ECO).v $(METAL_ECO).sdc $(METAL_ECO).gds
 
+# Metal-only stage rules for a folder, a change list and a start database
+# The trial and the pass time-out ECO both use them.
+define metal_eco_rules
 # Keep the release database as the frozen start
-$(METAL_ECO_DIR)/start.odb: $(BUILD_DIR)/final.odb
-	$(METAL_ECO_LOG) cp $< $@
+$(1)/start.odb: $(3)
+	set -o pipefail; mkdir -p $(1)/logs $(1)/reports; cp $$< $$@
 
 # Apply the change list and reroute the nets that it touches
 # The stage writes the DEF, netlist and constraints beside the database, and
 # the database last, so that a failed stage leaves no final.odb.
-$(METAL_ECO).odb: $(METAL_ECO_DIR)/start.odb $(call source,$(METAL_ECO_CHANGES) flow/rc.tcl flow/metal_eco.tcl $(SDC_FILES))
-	$(METAL_ECO_LOG) INPUT_DB=$< CHANGES=$(METAL_ECO_CHANGES) OUTPUT_DB=$@ REPORT_DIR=$(METAL_ECO_DIR)/reports FUNC_SDC=$(FUNC_SDC) THREADS=$(JOBS) \
-	  $(OPENROAD) flow/metal_eco.tcl 2>&1 | tee $(METAL_ECO_DIR)/logs/metal_eco.log
+$(1)/final.odb: $(1)/start.odb $$(call source,$(2) flow/rc.tcl flow/metal_eco.tcl $$(SDC_FILES))
+	set -o pipefail; mkdir -p $(1)/logs $(1)/reports; INPUT_DB=$$< CHANGES=$(2) OUTPUT_DB=$$@ REPORT_DIR=$(1)/reports FUNC_SDC=$$(FUNC_SDC) THREADS=$$(JOBS) \
+	  $$(OPENROAD) flow/metal_eco.tcl 2>&1 | tee $(1)/logs/metal_eco.log
 
-$(METAL_ECO).def $(METAL_ECO).v $(METAL_ECO).sdc: $(METAL_ECO).odb ;
+$(1)/final.def $(1)/final.v $(1)/final.sdc: $(1)/final.odb ;
 
 # Stream the GDS
-$(METAL_ECO).gds: $(METAL_ECO).def $(call source,scripts/stream_gds.py)
-	$(METAL_ECO_LOG) $(PYTHON_EXE) scripts/stream_gds.py $< $@ --macros $(MACROS) 2>&1 | tee $(METAL_ECO_DIR)/logs/gds.log
+$(1)/final.gds: $(1)/final.def $$(call source,scripts/stream_gds.py)
+	set -o pipefail; mkdir -p $(1)/logs; $$(PYTHON_EXE) scripts/stream_gds.py $$< $$@ --macros $$(MACROS) 2>&1 | tee $(1)/logs/gds.log
+endef
+
+$(eval $(call metal_eco_rules,$(METAL_ECO_DIR),$(METAL_ECO_CHANGES),$(BUILD_DIR)/final.odb))
 
 # Judge the trial against its start
 metal-eco-signoff: metal-eco

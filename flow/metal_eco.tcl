@@ -116,6 +116,7 @@ proc pin_name {iterm} {
 # Apply the edits
 global_route -start_incremental
 set touched_nets {}
+set removed_nets {}
 set touched_pins {}
 set spares {}
 foreach edit $edits {
@@ -173,6 +174,31 @@ dict for {name flag} $spares {
   [$block findInst $name] setDoNotTouch $flag
 }
 
+# Remove spare tie nets left without a load
+# A tie cell whose eight inputs all went to the fix keeps no net, as an unused
+# spare output, so that no net is driven without a load. Its dont_touch is
+# cleared for the edit and set again, as for the spares above.
+foreach name [dict keys $touched_nets] {
+  set net [dict get $touched_nets $name]
+  if {![regexp {^spare_\d+_low_\d+$} $name]} continue
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set flag [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $flag
+  }
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  odb::dbNet_destroy $net
+  dict unset touched_nets $name
+  lappend removed_nets $name
+  log "tie net $name has no load left and is removed"
+}
+
 # Check the edited netlist
 # Every input that the list touched ends on a net, and every touched net
 # has exactly one driver, a cell output or an input port.
@@ -225,7 +251,7 @@ dict for {name figures} $wires_after {
     incr neighbours
   }
 }
-log "[expr {[dict size $touched_nets] + $neighbours}] nets rerouted: [dict size $touched_nets] from the list and $neighbours neighbours"
+log "[expr {[dict size $touched_nets] + $neighbours}] nets rerouted: [dict size $touched_nets] from the list and $neighbours neighbours, [llength $removed_nets] tie nets removed"
 
 # Check antennas
 # A diode would be a new cell, so any violation ends the metal-only ECO.

@@ -1,8 +1,10 @@
 # Pass time-out ECO layout on release 1.4's routed database
 
+ECO_RELEASE ?= build/barometer
 ECO_BUILD = $(ECO_DIR)/barometer
 ECO_CHANGES = $(ECO_DIR)/changes.txt
 ECO_COMMITTED_CHANGES = eco/pass_timeout.txt
+ECO_SPLIT = eco/pass_timeout_split.txt
 ECO_COUNT = u_test_scheduler.pass_cycles\[{}\]$$_DFFE_PN0P_
 ECO_LOAD = core_fault$$_DFFE_PN0P_
 ECO_LOG = set -o pipefail; mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_BUILD)/logs;
@@ -27,16 +29,17 @@ $(ECO_DIR)/term.v: $(ECO_DIR)/design.json $(call source,flow/eco_term.tcl flow/e
 
 # Place the term on spares and write the change list
 # The committed copy must equal the list written here, so that a change of
-# the release database or of the term shows in review.
-$(ECO_CHANGES): $(ECO_DIR)/term.v $(BUILD_DIR)/final.odb $(call source,scripts/eco_changes.py $(ECO_COMMITTED_CHANGES))
-	$(ECO_LOG) $(OPENROAD_PYTHON) scripts/eco_changes.py $(BUILD_DIR)/final.odb $(ECO_DIR)/term.v \
+# the release database or of the term shows in review. The register split,
+# which the term's synthesis does not give, is added from its own list.
+$(ECO_CHANGES): $(ECO_DIR)/term.v $(ECO_RELEASE)/final.odb $(call source,scripts/eco_changes.py $(ECO_COMMITTED_CHANGES) $(ECO_SPLIT))
+	$(ECO_LOG) $(OPENROAD_PYTHON) scripts/eco_changes.py $(ECO_RELEASE)/final.odb $(ECO_DIR)/term.v \
 	  --count '$(ECO_COUNT)' --load '$(ECO_LOAD)' --output $@.new 2>&1 | tee $(ECO_DIR)/logs/changes.log
 	diff $(ECO_COMMITTED_CHANGES) $@.new || { echo "eco: $(ECO_COMMITTED_CHANGES) differs from the list written now"; exit 1; }
-	mv $@.new $@
+	cat $@.new $(ECO_SPLIT) > $@
+	rm $@.new
 
 # Apply the change list with the metal-only stage
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.sdc $(ECO_BUILD)/final.gds: $(ECO_CHANGES) $(BUILD_DIR)/final.odb
-	$(MAKE) metal-eco METAL_ECO_DIR=$(ECO_BUILD) METAL_ECO_CHANGES=$(ECO_CHANGES)
+$(eval $(call metal_eco_rules,$(ECO_BUILD),$(ECO_CHANGES),$(ECO_RELEASE)/final.odb))
 
 # Extract the ECO layout and write its abstract as the final stage does
 $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb $(call source,flow/rc.tcl flow/eco_extract.tcl $(SDC_FILES))
@@ -47,7 +50,7 @@ $(ECO_BUILD)/synth.v: $(ECO_DIR)/synth.v
 	mkdir -p $(ECO_BUILD)
 	cp $< $@
 
-$(ECO_BUILD)/3_2_spares.odb: $(BUILD_DIR)/3_2_spares.odb
+$(ECO_BUILD)/3_2_spares.odb: $(ECO_RELEASE)/3_2_spares.odb
 	mkdir -p $(ECO_BUILD)
 	cp $< $@
 

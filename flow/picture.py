@@ -56,7 +56,8 @@ for inst in block.getInsts():
     if inst.getName().startswith("spare_"):
         cluster = inst.getName().split("_")[1]
         clusters.setdefault(cluster, []).append(inst.getBBox())
-        if any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms()):
+        if master.getName() != "sg13g2_tielo" and any(
+                iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms()):
             used.setdefault(cluster, []).append(inst.getName())
         continue
     if master.isBlock():

@@ -183,8 +183,12 @@ def check_ties(clusters):
             if kind not in cells:
                 continue
             net = cells[kind].findITerm("L_LO").getNet()
+            # Let a fix that took every pin of a tie net remove that net
             if net is None:
-                fail(f"spare_{number}_{kind} drives no net")
+                if in_use(cells):
+                    log(f"spare_{number}_{kind} drives no net, its pins are in use")
+                else:
+                    fail(f"spare_{number}_{kind} drives no net")
                 continue
             if net.getName() != f"spare_{number}_low_{kind[-1]}":
                 fail(f"spare_{number}_{kind} drives {net.getName()}, expected spare_{number}_low_{kind[-1]}")

@@ -123,6 +123,12 @@ scheme = "qualified"
 from = ["u_config_ring.transfer_cache", "u_config_ring.transfer_control", "u_config_ring.transfer_table", "u_config_ring.update_commands", "u_config_ring.result_snapshot"]
 reason = "held data, loaded only while its handshake is idle and taken by the other domain after the synchronized request"
 
+# core_fault's ring snapshot and copy on spare flops (pass time-out ECO)
+[[crossing]]
+scheme = "qualified"
+from = ["spare_31_flop"]
+reason = "core_fault's snapshot, loaded only while the result handshake is idle, as result_snapshot is, and taken by its ring copy on spare_61_flop after the synchronized request"
+
 # Test controls
 [[crossing]]
 scheme = "static"
@@ -133,7 +139,8 @@ reason = "test controls that the tester holds steady in each mode; scan_clk samp
 [frozen]
 start = "$start"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
-reason = "the time-out term is formed from spare cells that the release layout already holds and joined to its routed and filled database by metal and vias alone, so no cell is added, removed, moved or resized, and the pins, outline, ports and clock tree stay as they were"
+except = ["spare_32_flop", "spare_31_flop", "spare_61_flop"]
+reason = "the time-out term and the split of slice_failed from core_fault are formed from spare cells that the release layout already holds, joined to its routed and filled database by metal and vias alone, so no cell is added, removed, moved or resized and the pins, outline, ports and clock tree stay as they were, except that three spare flops become new clock-tree sinks: cluster 32's as slice_failed and cluster 31's as core_fault's ring snapshot on group 2 leaves, and cluster 61's as its ring copy on a ring leaf"
 
 # The ECO's own targets: metal and vias only
 [[goal]]
