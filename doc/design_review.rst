@@ -315,3 +315,4 @@ unit bench is the scheduler's.
        * unit bench: passes of 600,000 and 600,001 counted cycles, the saturated count,
          production start, default table fill, core reset
        * ``tests/model/test_pass_timer.py``
+       * run 41: the ECO layout, whose equiv, rtl and gatesim pass against the patched RTL

@@ -47,6 +47,23 @@ clone, so the clean clones of releases 1.0 to 1.3 passed one check fewer.
      - run 24
      - first handed-off layout, routed in run 12
 
+Release 1.5, in progress
+------------------------
+
+Release 1.5 is to add the pass time-out of ``core_fault`` (Barometer-OST specification,
+Results) to release 1.4's layout by a change of metal and vias alone, as the ECO
+``pass_timeout`` with its own sign-off configuration ``signoff/pass_timeout.toml``. It has
+no release commit yet, and release 1.4 stays the handed-off layout.
+
+The patched bench, model and unit bench pass on the patched RTL, with coverage of 99.5% of
+lines and 98.8% of branches and mutants at 26 of 30 and 19 of 20, and CI runs them on every
+landing (``make eco-ci``). The ECO layout keeps every cell where it was and changes nine
+metal and via masks (run 41). Release 1.4's synthesis had merged registers that the
+time-out makes different, and three spare flops and spare gates take them apart. The
+fourth attempt passed equivalence, the RTL comparison, gate simulation, timing, DRC and
+LVS, and missed only its own goal of no removed cell: a tie cell whose net the stage
+removed counts as removed (``signoff/pending``). No slack moved by more than 2 ps.
+
 Release 1.4
 -----------
 

@@ -999,6 +999,54 @@ supplies before it sets dont_touch.
 spare stage. A spare with a pin off its cluster's tie nets is reported as in use and left
 out of the tie rules.
 
+Release 1.5 time-out
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds the time-out of the Results section to the routed layout of release 1.4
+by a change of metal and vias alone. The frozen RTL, bench, model and flow stay as they
+are, and ``make`` still rebuilds release 1.4. The RTL, bench, model and unit-bench changes
+are the patch ``eco/pass_timeout.patch``, which ``make eco-sources`` applies without fuzz to
+a copy in ``build/pass_timeout/src``. A patch that no longer applies stops the build.
+
+The new term, count bits 19 to 6 compared with 600,000, is cut from the patched RTL at the
+count registers and mapped by ``flow/eco_term.tcl`` onto the cell kinds of a spare
+cluster, and the OR with core_fault's old next state is mapped apart from it. That gives
+15 gates: five NOR2, three NAND2, four inverters, two AOI21 and one OAI21.
+``scripts/eco_changes.py`` places each gate at the mean of the pins it shares nets with and
+takes the nearest free spare of its kind. The term's 13 gates sit in clusters 43 and 38,
+beside the count's flops, and the join's two gates in cluster 32, 41 um from core_fault's
+flop. The one net from the term to the join runs 202 um and is driven from cluster 38's
+``buf_4``, since a drive-1 gate pays up to 0.24 ns for 150 um. The list that it writes is
+committed as ``eco/pass_timeout.txt``, and the build fails if the list written from the
+release database differs from it.
+
+Release 1.4's synthesis kept one flop for ``core_fault`` and ``slice_failed``, and one ring
+snapshot and one ring copy for S1 bit 1 and S3 bit 8, because those signals were always
+equal. The time-out sets ``core_fault`` alone, so the fix needs three more state bits, and
+``eco/pass_timeout_split.txt`` gives them three spare flops:
+
+=============================  ===================  ===================================
+Register of the patched RTL    Spare flop           Next state, clock and reset
+=============================  ===================  ===================================
+``slice_failed``               ``spare_32_flop``    old next state of ``core_fault`` with
+                                                    its own output (AOI21 and inverter),
+                                                    ``clk_group2`` leaf, core reset
+``result_snapshot[15]``        ``spare_31_flop``    multiplexer on the snapshot enable,
+                                                    ``clk_group2`` leaf, tied high
+``result_copy[15]``            ``spare_61_flop``    multiplexer on the copy enable,
+                                                    ``clk_ring`` leaf, ring reset
+=============================  ===================  ===================================
+
+The release's flops keep ``core_fault``, S3 bit 8's snapshot and S3 bit 8's copy. The loads
+that read ``slice_failed`` (the first failing slice and S3 bit 8's snapshot) and S1 bit 1's
+read move to the new flops. Each clock, reset and enable comes from the nearest branch of
+its tree with a free load, so no net exceeds the fanout of 8. The three flops stay outside
+the scan chains. One NAND2 read the ring copy for both S1 bit 1 and S3 bit 8, so S3 bit 8
+gets a spare NAND2 of its own on the same enable. The fix uses 24 spares in clusters 31,
+32, 38, 43 and 61, and removes the tie net of one tie cell whose eight pins all went into
+use.
+
+
 Decoupling
 ~~~~~~~~~~
 

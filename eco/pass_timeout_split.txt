@@ -67,3 +67,15 @@ connect spare_61_flop Q pass_timeout_copy
 
 # Move S1 bit 1's read to the new copy
 connect _68692_ B pass_timeout_copy
+
+# Give S3 bit 8's read its own gate
+# In the release one NAND2 (_68692_) read the ring copy for both S1 bit 1 and
+# S3 bit 8. It now reads core_fault's copy, and a spare NAND2 on the same
+# enable (the root net _31819_) reads result_copy[70] for S3 bit 8 (_69321_).
+
+net pass_timeout_results_bit
+
+connect spare_32_nand2_0 A _31819_
+connect spare_32_nand2_0 B u_config_ring.control_status\[1\]
+connect spare_32_nand2_0 Y pass_timeout_results_bit
+connect _69321_ A pass_timeout_results_bit

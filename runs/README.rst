@@ -131,7 +131,8 @@ four placement trials), 36_release_1v3.rst (release 1.3: three starts, the recor
 release runs), 37_clean_release_1v3.rst (``make signoff`` in a clone of release 1.3),
 38_release_1v4.rst (release 1.4: four starts, the recorded and release runs),
 39_metal_eco_trial.rst (the metal-only ECO trial), 40_clean_release_1v4.rst (``make
-signoff`` from an empty clone of release 1.4),
+signoff`` from an empty clone of release 1.4), 41_pass_timeout_eco.rst (the pass time-out
+as a metal-only ECO on release 1.4, four attempts),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
@@ -143,7 +144,8 @@ release 1.2; runs 33 and 34 rebuilt it from the release commit. Run 35 traced re
 1.2's placement buffers to their nets and tried four placement settings, run 36 rebuilt
 the layout from placement as release 1.3, and run 37 rebuilt it in a clone. Run 38
 rebuilt the layout from placement with spare and decap cells as release 1.4, and run 39
-tried a metal-only ECO on a copy of it. Run 40 rebuilt release 1.4 from an empty clone.
+tried a metal-only ECO on a copy of it. Run 40 rebuilt release 1.4 from an empty clone,
+and run 41 made the pass time-out as a metal-only ECO on that layout.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -179,4 +181,7 @@ run  what ran                         result
 38   own checks, production March     all pass; 12 of 12 faults; slow and fast SDF pass
 39   metal-only ECO trial             frozen base layers; SIGNOFF PASS, 31 passed; 69 nets rerouted
 40   make signoff, empty clone        SIGNOFF PASS, 31 passed; same layout, 3 h 13 min
+41   pass time-out ECO, attempt 3     equiv, rtl, gatesim fail on one merged read gate; 25 pass
+41   pass time-out ECO, attempt 4     29 passed, equiv/rtl/gatesim pass; goals: 1 cell removed
+41   masks against release 1.4        9 metal and via masks, no base layer
 ===  ===============================  ==================================================

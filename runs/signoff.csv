@@ -33,3 +33,20 @@ metal_eco,setup_slack_ns,0.14754
 metal_eco,synth_cells,46204
 metal_eco,timed_endpoints,31676
 metal_eco,wire_length_um,3.79019e+06
+pass_timeout,bench_pass_cycles,205068
+pass_timeout,bench_power_window_end_ns,56655
+pass_timeout,bench_power_window_start_ns,56255
+pass_timeout,bench_word_idle_cycles,14
+pass_timeout,cell_area_um2,895796
+pass_timeout,core_area_um2,2.894e+06
+pass_timeout,die_area_um2,2.95936e+06
+pass_timeout,excepted_endpoints,686
+pass_timeout,exceptions,12
+pass_timeout,hold_slack_ns,0.035994
+pass_timeout,max_delays_ns,8.333
+pass_timeout,period_ns,8.333
+pass_timeout,power_mw,64.0135
+pass_timeout,setup_slack_ns,0.14754
+pass_timeout,synth_cells,46716
+pass_timeout,timed_endpoints,31684
+pass_timeout,wire_length_um,3.79352e+06
