@@ -61,8 +61,8 @@ early: build/barometer/3_place.odb
 	signoff run $(CONFIG) --early build/barometer/3_place.odb -j $(JOBS) --out build/signoff/early
 
 # Rebuild to GDS and run every sign-off check, the project's own checks and
-# the production test of the final netlist, then the same for the pass
-# time-out ECO on that layout
+# the production test of the final netlist, then the same for release 1.5's
+# layout of the patched sources
 # The own checks run even when the sign-off command reports misses, and the
 # target fails if either part fails.
 signoff: gds views
@@ -70,7 +70,7 @@ signoff: gds views
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/barometer || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -j 3 production-march || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) patched-checks || status=1; \
 	exit $$status
 
 own-checks:
@@ -85,9 +85,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/spares.mk
 include flow/metal_eco.mk
-include flow/pass_timeout.mk
-include flow/pass_timeout_layout.mk
-include flow/masks.mk
+include flow/patched.mk
 include tests/gate/replay.mk
 include flow/production.mk
 

@@ -163,6 +163,10 @@ insertion delay. In functional operation hold ``scan_mode`` and ``scan_en`` low.
 divider is then held in reset, and ``scan_clk`` may run or stay low. ``ring_clk`` may stop
 between frames, but only after it has run for at least two cycles after the fall of
 ``ring_sel``, because the frame is copied and handed to the core domain on those edges.
+After a core reset, run ``ring_clk`` until S1 bit 5 reads 1. The re-send after a core
+reset needs ``ring_clk`` when the last update has finished its handshake, so a core reset
+while ``ring_clk`` is stopped more than three edges after a frame leaves both caches
+disabled and the test off until ``ring_clk`` runs again.
 
 Resets
 ------
@@ -194,9 +198,10 @@ low             low              no fault since the last clear or core reset
 ==============  ===============  ==============================================
 
 A time-out holds ``core_fault`` high until the pass ends, and a fault clear sent before
-then has no effect. Give the cores idle cycles, or disable the test and run production
-test in a service window, and send the fault clear after S3 bits 16:9 (pass count) have
-moved on.
+then has no effect. Give the cores idle cycles, or run production test in a service
+window. Send the fault clear after S3 bits 16:9 (pass count) have moved on, or after
+production test is done, because the time-out's count starts again from 0 after
+production test.
 
 Scan
 ----
@@ -251,7 +256,7 @@ To run the production test, which destroys the contents of every memory:
    settings as they are.
 2. Send frames that only read until S1 bit 2 (busy) is low and bit 3
    (done) is high. The test takes 30,983 ``clk`` cycles (258.2 us at 120 MHz) from the
-   start command to done with two engines.
+   start command to done with two engines, and 15,623 (130.2 us) with three or four.
 3. Read S1 bit 4 (failed). On a failure, S3 gives the failing memory in bits 52:49, the
    address in bits 61:53 and the lowest failing bit in bits 66:62. Memory numbers are
    those of the Barometer-OST specification, Memories (8 and 9 are the register files,

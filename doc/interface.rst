@@ -132,17 +132,23 @@ only with ``valid``.
 A hit responds with ``valid`` in cycle 3, and the core samples the data at the end of that
 cycle, four cycles after it presented the request. Hits are accepted and answered one a
 cycle. The other accesses take the cycles below, with a bus slave that inserts no wait
-states. Each wait state adds one cycle, and an ERROR response, which takes two cycles,
-adds one.
+states, and each wait state adds one cycle. An ERROR response takes two cycles. An ERROR
+on the first beat of a refill cancels the second beat, and ``valid`` then comes in cycle 8
+plus that beat's wait states. A store hit that gets ERROR responds as a store miss does.
+After an access that ends in ERROR, ``ready`` rises in the cycle of its ``valid``.
 
 =================================  ==============  ==============================================
 Access                             ``valid`` in    ``ready``
 =================================  ==============  ==============================================
 load, hit                          cycle 3         stays high
 load, miss                         cycle 8         low from cycle 3, high in cycle 12
+load, miss, ERROR on first beat    cycle 8         low from cycle 3, high in cycle 8
+load, miss, ERROR on second beat   cycle 9         low from cycle 3, high in cycle 9
 load, uncached                     cycle 7         low from cycle 3, high in cycle 7
+load, uncached, ERROR              cycle 8         low from cycle 3, high in cycle 8
 store, hit                         cycle 10        low from cycle 1, high in cycle 10
 store, miss or uncached            cycle 7         low from cycle 1, high in cycle 7
+store, ERROR                       cycle 8         low from cycle 1, high in cycle 8
 =================================  ==============  ==============================================
 
 The ``ready`` figures hold when no younger request is replayed. A load miss or an uncached
@@ -155,8 +161,13 @@ has returned OKAY.
 
 A bus ERROR on a refill or an uncached load returns ``valid`` with ``err`` and ``rdata``
 0, and the cache is left as it was. A store that gets ERROR returns ``err`` and leaves the
-cached word unchanged. Loads read a whole word and ignore ``be``. A store hit makes its
-way the most recently used, and a store miss changes no LRU bit.
+cached word unchanged. Loads read a whole word and ignore ``be``.
+
+A hit makes its way the most recently used, and a store hit does so also when the store
+gets ERROR. A store miss changes no LRU bit. A refill takes an invalid way if the set has
+one, way 0 if both ways are invalid, and otherwise the least recently used way, and the
+refilled way becomes the most recently used when the line is written. A request that is
+taken back changes no LRU bit until it is reissued.
 
 An invalidation holds ``ready`` low for 512 cycles, after the accepted requests have
 drained. A change of enable or base lowers ``ready`` in the next cycle. ``ready`` is also
@@ -190,10 +201,11 @@ Store                          NONSEQ       SINGLE      from ``be``  0011
 
 A refill reads two words from word 0 of the line. A store's ``haddr[1:0]`` and ``hsize``
 follow ``be``: 0001, 0010, 0100 and 1000 are bytes at offsets 0 to 3, 0011 and 1100 are
-halfwords at offsets 0 and 2, and 1111 is a word. On a two-cycle ERROR response the master
-drives IDLE in the second cycle, which cancels the second beat of a refill after an error
-on the first. An ERROR ends only the transfer that received it, and the other cache's
-transfer goes on.
+halfwords at offsets 0 and 2, and 1111 is a word. In the second cycle of an ERROR response
+the master drops the next beat of the transfer that got the ERROR and starts no new
+transfer, and an address phase of the other cache that is already on the bus stays and is
+taken. An ERROR ends only the transfer that received it, and the other cache's transfer
+goes on.
 
 Ring registers
 --------------
@@ -251,7 +263,10 @@ S0, cache configuration (14 bits)
 
 The delivered value is the one last handed to the core domain. A change of enable or base
 makes the cache finish its accepted requests and invalidate itself, and the new value
-applies from the start of the invalidation.
+applies from the start of the invalidation. A change that arrives before the invalidation
+for an earlier change has started is applied by that invalidation. A change that arrives
+during it gets a second invalidation after it. ``ready`` rises once an invalidation with
+the newest setting has ended.
 
 S1, test control (8 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,25 +315,30 @@ S2, table access (44 bits)
    * - Bits
      - Written
      - Read
+     - Reset
    * - 1:0
      - command: 0 none, 1 read, 2 write
+     - 0
      - 0
    * - 3:2
      - macro: 0 slice table, 1 signature, 2 status
      - macro of the last read
+     - 0
    * - 11:4
      - entry
      - entry of the last read
+     - 0
    * - 43:12
      - write data
      - data of the last read
+     - 0
 
-A read issued by one frame returns its data in the capture of the next frame. The
-scheduler answers a table access three cycles after its macro access, about five ``clk``
-cycles after the command arrives, but it waits while the default table is written (S1 bit
-6) and while production test runs, and the next frame must then come later. A command
-field of 3 is ignored, and a macro field of 3 returns 0 and accesses nothing. Write only
-bases that lie inside their memory.
+After a core reset bits 43:2 read 0 until the next read. A read issued by one frame
+returns its data in the capture of the next frame. The scheduler answers a table access
+three cycles after its macro access, about five ``clk`` cycles after the command arrives,
+but it waits while the default table is written (S1 bit 6) and while production test runs,
+and the next frame must then come later. A command field of 3 is ignored, and a macro
+field of 3 returns 0 and accesses nothing. Write only bases that lie inside their memory.
 
 S3, results (72 bits, read only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +349,7 @@ S3, results (72 bits, read only)
    * - Bits
      - Read
    * - 7:0
-     - first failing slice (table entry)
+     - first failing slice (table entry), 0 while bit 8 is 0
    * - 8
      - a slice has failed since reset or fault clear (``core_fault`` with this bit low
        means a pass time-out)
@@ -339,7 +359,8 @@ S3, results (72 bits, read only)
      - length of the last pass, in the cycles in which the walk was enabled or a slice
        was running, saturating at 2^20 - 1
    * - 48:37
-     - largest slice length in idle cycles since reset or fault clear
+     - largest slice length in idle cycles since core reset or fault clear, 0 until a
+       slice ends after either
    * - 52:49
      - production test, failing memory
    * - 61:53
@@ -352,7 +373,8 @@ S3, results (72 bits, read only)
 The largest slice length counts the cycles, from the first request of a slice to its last
 grant, in which the engine was granted or made no request. Divided by 16 it gives the idle
 cycles spent on each word, whose limit is given in the Barometer-OST specification, Test
-of one slice. A production test failure does not set ``core_fault`` or the slice fields.
+of one slice. Bits 66:49 read 0 unless the last production test failed. A production test
+failure does not set ``core_fault`` or the slice fields.
 
 ``core_fault`` has two causes. A slice failure sets it together with bits 7:0 and 8. From
 release 1.5 a pass time-out sets it alone: when the running pass has counted 600,000 of the
@@ -474,7 +496,7 @@ after the reset pin rises. A pin that rises close to an edge may miss that edge.
        the reset. After the release the ring re-sends the last S0, S1 and S2 shadows,
        and S1 bit 5 rises once the core domain has taken them. Fault clear, production
        start and table commands are dropped from this re-send and from frames that end
-       before it.
+       before it. A frame whose capture reads S1 bit 5 as 1 keeps its commands.
      - Frames are ignored during the reset, and a frame cut by it is not applied. A reset within
        about one ``ring_clk`` period after a frame has ended delivers either that whole
        frame or nothing. The read fields read 0 until the next snapshot arrives, a few

@@ -100,7 +100,8 @@ A lookup takes four cycles, and a new one can start in each cycle.
 * Cycle 1. Registers placed at the macro pins capture the outputs, together with the
   complement flag of each word as it was at the read edge.
 * Cycle 2. Complemented words are corrected, both tags are compared, the way is selected
-  and the LRU bit is updated. The result goes into an output register near the north edge.
+  and, on a hit, the LRU bit is updated. The result goes into an output register near the
+  north edge.
 * Cycle 3. The output register drives the response to the core.
 
 Misses and refills
@@ -111,9 +112,9 @@ beat incrementing burst, from word 0 of the line, into a refill buffer. The load
 as soon as the second beat has returned. The victim is an invalid way if the set has one,
 and otherwise the least recently used way. Its two data words and its tag are written only
 after both beats have returned OKAY, in four cycles that first read the old words and then
-write the new ones. On an ERROR response nothing is written, the old line stays as it was,
-and the request returns ``err``. Requests accepted after the miss are then replayed in
-order, because responses must come back in request order.
+write the new ones. On an ERROR response the burst stops, nothing is written, the old line
+stays as it was, and the request returns ``err``. Requests accepted after the miss are
+then replayed in order, because responses must come back in request order.
 
 Each internal write of a cache (refill, store hit or invalidation) comes two cycles after
 a read of the same word. The corrected read data is the old true value of the word, which
@@ -433,10 +434,11 @@ progress and any ring access finish, sets the caches to hold ``ready`` low, and 
 until neither cache has an accepted request outstanding. It then starts the production
 test of all engines and collects the results. At the end it writes the default table,
 tells both caches to invalidate, and starts a new pass from entry 0. A production test
-failure does not set ``core_fault``. The pass count of the time-out clears when production
-test starts to run, so a ``core_fault`` set by a time-out stays set through production
-test until a fault clear, and the pass after it is counted from 0. The default table fill
-counts no cycles, because the walk is not enabled while it runs.
+failure does not set ``core_fault``. Production test leaves the pass count (S3 bits 16:9)
+as it is. The time-out's count clears when production test starts to run, so a
+``core_fault`` set by a time-out stays set through production test until a fault clear,
+and the pass after it is counted from 0. The default table fill counts no cycles, because
+the walk is not enabled while it runs.
 
 The ring can read or write one word of any scheduler macro through the table access
 station.

@@ -200,9 +200,11 @@ $(VIEWS)/barometer_shift_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/barometer_%.spef
 	$(VIEW_LOG) $(VIEW_STEP) STEP=lib MODE=shift CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/lib_shift_$*.log
 
 # Copy the abstract and the timing views into the repository
+COMMITTED_DIR ?= views
+
 views-commit: $(COMMITTED_VIEWS)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(COMMITTED_DIR)
+	cp $^ $(COMMITTED_DIR)/
 
 # Check the abstract and compare the timing views with flat timing
 check-views: views

@@ -1,0 +1,434 @@
+diff --git a/rtl/ahb_master.sv b/rtl/ahb_master.sv
+index bab859c..9c641e1 100644
+--- a/rtl/ahb_master.sv
++++ b/rtl/ahb_master.sv
+@@ -6,6 +6,7 @@ module ahb_master
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        scan_mode,
++  output logic        client_clear,
+ 
+   // Data cache client
+   input  logic        data_request,
+@@ -49,6 +50,7 @@ module ahb_master
+   logic reset_set_n;
+   logic reset_request;
+   logic reset_pending;
++  logic request_block;
+   logic master_reset_n;
+   logic local_rst_n;
+   logic quiet;
+@@ -90,6 +92,18 @@ module ahb_master
+     .data_out (reset_pending)
+   );
+ 
++  // Stop taking requests from the edge after the reset request
++  // The caches clear their own state with the core reset, which asserts
++  // asynchronously, so the requests that this stage reads can be torn by a
++  // reset that falls in the cycle before an edge. One flop sampling the latch
++  // blocks every later edge; the latch is set directly by rst_n, well ahead of
++  // the core reset that reaches the caches' request logic.
++  always_ff @(posedge clk) begin
++    request_block <= reset_request;
++  end
++
++  assign client_clear = request_block;
++
+   // Reset once the bus is quiet
+   // This flop has no reset of its own. It settles within a few cycles of a
+   // pending request because the address stage goes idle first.
+@@ -105,8 +119,8 @@ module ahb_master
+   assign address_free = (htrans == HTRANS_IDLE) || hready;
+   assign error_first_cycle = data_active && hresp && !hready;
+   assign continue_burst = (htrans == HTRANS_NONSEQ) && !address_last;
+-  assign start_data = address_free && !continue_burst && !error_first_cycle && !reset_pending && data_request && !data_issued;
+-  assign start_fetch = address_free && !continue_burst && !error_first_cycle && !reset_pending && !start_data && fetch_request && !fetch_issued;
++  assign start_data = address_free && !continue_burst && !error_first_cycle && !reset_pending && !request_block && data_request && !data_issued;
++  assign start_fetch = address_free && !continue_burst && !error_first_cycle && !reset_pending && !request_block && !start_data && fetch_request && !fetch_issued;
+ 
+   // Drive the address phase
+   always_ff @(posedge clk or negedge local_rst_n) begin
+diff --git a/rtl/barometer.sv b/rtl/barometer.sv
+index e8b1cd7..9821453 100644
+--- a/rtl/barometer.sv
++++ b/rtl/barometer.sv
+@@ -179,6 +179,7 @@ module barometer
+   logic clk_ring;
+   logic core_rst_n;
+   logic ring_domain_rst_n;
++  logic result_rst_n;
+   logic shift_mode;
+ 
+   // Configuration and results
+@@ -222,6 +223,7 @@ module barometer
+   logic        fetch_done;
+   logic        fetch_error;
+   logic        data_request;
++  logic        bus_clear;
+   logic        data_write;
+   logic [31:0] data_address;
+   logic [2:0]  data_size;
+@@ -465,6 +467,7 @@ module barometer
+     .clk_ring(clk_ring),
+     .core_rst_n(core_rst_n),
+     .ring_domain_rst_n(ring_domain_rst_n),
++    .result_rst_n(result_rst_n),
+     .shift_mode(shift_mode),
+     .scan_phase(scan_phase)
+   );
+@@ -517,6 +520,7 @@ module barometer
+     .tag1_mask(icache_tag1_mask),
+     .tag1_old(icache_tag1_old),
+     .tag1_rdata(icache_tag1_rdata),
++    .bus_clear(bus_clear),
+     .bus_request(fetch_request),
+     .bus_address(fetch_address),
+     .bus_burst(fetch_burst),
+@@ -575,6 +579,7 @@ module barometer
+     .tag1_mask(dcache_tag1_mask),
+     .tag1_old(dcache_tag1_old),
+     .tag1_rdata(dcache_tag1_rdata),
++    .bus_clear(bus_clear),
+     .bus_request(data_request),
+     .bus_write(data_write),
+     .bus_address(data_address),
+@@ -1394,6 +1399,7 @@ module barometer
+     .clk(clk_group2),
+     .rst_n(rst_n),
+     .scan_mode(scan_mode),
++    .client_clear(bus_clear),
+     .data_request(data_request),
+     .data_write(data_write),
+     .data_address(data_address),
+@@ -1431,6 +1437,7 @@ module barometer
+     .rst_n(core_rst_n),
+     .ring_clk(clk_ring),
+     .ring_rst_n(ring_domain_rst_n),
++    .result_rst_n(result_rst_n),
+     .ring_sel(ring_sel),
+     .ring_in(ring_in),
+     .ring_out(ring_out),
+diff --git a/rtl/cache_pipeline.sv b/rtl/cache_pipeline.sv
+index 20b8bcb..7ebc4fe 100644
+--- a/rtl/cache_pipeline.sv
++++ b/rtl/cache_pipeline.sv
+@@ -42,6 +42,7 @@ module cache_pipeline #(
+   input  logic [1:0][15:0] tag_rdata,
+ 
+   // Bus master client
++  input  logic             bus_clear,
+   output logic             bus_request,
+   output logic             bus_write,
+   output logic [31:0]      bus_address,
+@@ -286,19 +287,28 @@ module cache_pipeline #(
+   // Keep the lookup result
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      pending_cacheable <= 1'b0;
+       pending_hit <= 1'b0;
+       pending_way <= 1'b0;
+     end else if (lookup) begin
+-      pending_cacheable <= stage2_cacheable;
+       pending_hit <= hit;
+       pending_way <= hit ? hit_select : victim;
+     end
+   end
+ 
+-  // Request the bus
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  // Keep the bus request fields
++  // The bus master reads the request and its fill flag in the cycle in which
++  // rst_n may fall, and its address stage is not reset then. These two flops
++  // therefore never change asynchronously: the request is cleared at the edge
++  // after the master has stopped taking requests, and the flag needs no reset
++  // because it is read only with the request.
++  always_ff @(posedge clk) begin
++    if (lookup) begin
++      pending_cacheable <= stage2_cacheable;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (bus_clear && state != STATE_BUS) begin
+       bus_request <= 1'b0;
+     end else if (state == STATE_RUN) begin
+       bus_request <= slow;
+diff --git a/rtl/clock_control.sv b/rtl/clock_control.sv
+index cd305f5..d863668 100644
+--- a/rtl/clock_control.sv
++++ b/rtl/clock_control.sv
+@@ -14,6 +14,7 @@ module clock_control (
+   output logic clk_ring,
+   output logic core_rst_n,
+   output logic ring_domain_rst_n,
++  output logic result_rst_n,
+   output logic shift_mode,
+   output logic scan_phase
+ );
+@@ -23,6 +24,7 @@ module clock_control (
+   logic [2:0] shift_clk;
+   logic       core_reset_sync;
+   logic       ring_reset_sync;
++  logic       result_reset_sync;
+ 
+   assign shift_mode = scan_mode & scan_en;
+ 
+@@ -110,6 +112,16 @@ module clock_control (
+ 
+   assign ring_domain_rst_n = ring_reset_sync | scan_mode;
+ 
++  // Synchronize the ring reset to clk for the core side of the result handshake
++  synchronizer u_result_reset_synchronizer (
++    .clk(clk_group2),
++    .rst_n(ring_rst_n),
++    .data_in(1'b1),
++    .data_out(result_reset_sync)
++  );
++
++  assign result_rst_n = result_reset_sync | scan_mode;
++
+   // Toggle the scan phase on every shift_clk0 edge
+   always_ff @(posedge clk_group0 or negedge shift_mode) begin
+     if (!shift_mode) begin
+diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
+index 4a38270..a300413 100644
+--- a/rtl/config_ring.sv
++++ b/rtl/config_ring.sv
+@@ -7,6 +7,7 @@ module config_ring
+   input  logic        rst_n,
+   input  logic        ring_clk,
+   input  logic        ring_rst_n,
++  input  logic        result_rst_n,
+   input  logic        ring_sel,
+   input  logic        ring_in,
+   output logic        ring_out,
+@@ -83,6 +84,7 @@ module config_ring
+   logic [7:0]                    read_entry;
+   logic [31:0]                   read_data;
+ 
++  logic                          result_loaded;
+   logic                          result_request;
+   logic                          result_request_seen;
+   logic                          result_acknowledge;
+@@ -90,6 +92,7 @@ module config_ring
+   logic [RESULT_BITS-1:0]        live_results;
+   logic [RESULT_BITS-1:0]        result_snapshot;
+   logic [RESULT_BITS-1:0]        result_copy;
++  logic                          results_valid;
+ 
+   // Stations from ring_in to ring_out
+   ring_station #(
+@@ -179,23 +182,23 @@ module config_ring
+   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+     if (!ring_rst_n) begin
+       update_request <= 1'b0;
+-      update_commands <= 1'b0;
+     end else if (update_launch) begin
+       update_request <= 1'b1;
+-      update_commands <= update_pending & pending_commands;
+     end else if (update_acknowledge_seen) begin
+       update_request <= 1'b0;
+     end
+   end
+ 
+   // Hold the update for the core domain
+-  // The transfer register has no reset, so that a ring reset during a handshake
+-  // never changes the word that the core is about to take.
++  // The transfer register and its command flag have no reset, so that a ring
++  // reset during a handshake never changes the word that the core is about to
++  // take, nor the logic that the core enables with it.
+   always_ff @(posedge ring_clk) begin
+     if (update_launch) begin
+       transfer_cache <= cache_shadow;
+       transfer_control <= control_shadow[2:0];
+       transfer_table <= table_shadow;
++      update_commands <= update_pending & pending_commands;
+     end
+   end
+ 
+@@ -323,25 +326,33 @@ module config_ring
+     icache_enable
+   };
+ 
++  // The result handshake runs on the ring reset in both domains. A core reset
++  // leaves it alone, so that a snapshot that the ring may be copying is held.
+   synchronizer u_result_acknowledge_synchronizer (
+     .clk(clk),
+-    .rst_n(rst_n),
++    .rst_n(result_rst_n),
+     .data_in(result_acknowledge),
+     .data_out(result_acknowledge_seen)
+   );
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
++  // Load a snapshot, then offer it one cycle later
++  // The core reset clears the live results asynchronously, so a snapshot loaded
++  // at the edge where it asserts can be torn. By the next edge
++  // configuration_wanted shows that reset, and the snapshot is dropped.
++  always_ff @(posedge clk or negedge result_rst_n) begin
++    if (!result_rst_n) begin
++      result_loaded <= 1'b0;
+       result_request <= 1'b0;
+     end else if (!result_request && !result_acknowledge_seen) begin
+-      result_request <= 1'b1;
++      result_loaded <= ~result_loaded;
++      result_request <= result_loaded & ~configuration_wanted;
+     end else if (result_request && result_acknowledge_seen) begin
+       result_request <= 1'b0;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (!result_request && !result_acknowledge_seen) begin
++    if (!result_request && !result_acknowledge_seen && !result_loaded) begin
+       result_snapshot <= live_results;
+     end
+   end
+@@ -370,9 +381,22 @@ module config_ring
+     end
+   end
+ 
++  // Mark the copy valid once a snapshot arrives after a reset
++  // Every snapshot that is offered was taken with the core configured. A copy
++  // taken before a core reset stays readable but no longer counts as valid.
++  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
++    if (!ring_rst_n) begin
++      results_valid <= 1'b0;
++    end else if (resend_wanted) begin
++      results_valid <= 1'b0;
++    end else if (result_request_seen && !result_acknowledge) begin
++      results_valid <= 1'b1;
++    end
++  end
++
+   // Assemble the captured status
+   assign cache_status = result_copy[13:0];
+-  assign control_status = {1'b0, result_copy[19], ~resend_wanted, result_copy[18:14]};
++  assign control_status = {1'b0, result_copy[19], results_valid & ~resend_wanted, result_copy[18:14]};
+   assign table_status = {result_copy[61:20], 2'b00};
+   assign results_status = {5'b00000, result_copy[128:62]};
+ 
+diff --git a/rtl/data_cache.sv b/rtl/data_cache.sv
+index 8ca8d9b..3d463a7 100644
+--- a/rtl/data_cache.sv
++++ b/rtl/data_cache.sv
+@@ -55,6 +55,7 @@ module data_cache #(
+   input  logic [15:0] tag1_rdata,
+ 
+   // Bus master
++  input  logic        bus_clear,
+   output logic        bus_request,
+   output logic        bus_write,
+   output logic [31:0] bus_address,
+@@ -115,6 +116,7 @@ module data_cache #(
+     .tag_mask         (tag_mask),
+     .tag_old          (tag_old),
+     .tag_rdata        ({tag1_rdata, tag0_rdata}),
++    .bus_clear        (bus_clear),
+     .bus_request      (bus_request),
+     .bus_write        (bus_write),
+     .bus_address      (bus_address),
+diff --git a/rtl/instruction_cache.sv b/rtl/instruction_cache.sv
+index a03eebe..b2c41d1 100644
+--- a/rtl/instruction_cache.sv
++++ b/rtl/instruction_cache.sv
+@@ -52,6 +52,7 @@ module instruction_cache #(
+   input  logic [15:0] tag1_rdata,
+ 
+   // Bus master
++  input  logic        bus_clear,
+   output logic        bus_request,
+   output logic [31:0] bus_address,
+   output logic        bus_burst,
+@@ -112,6 +113,7 @@ module instruction_cache #(
+     .tag_mask         (tag_mask),
+     .tag_old          (tag_old),
+     .tag_rdata        ({tag1_rdata, tag0_rdata}),
++    .bus_clear        (bus_clear),
+     .bus_request      (bus_request),
+     .bus_write        (unused_bus_write),
+     .bus_address      (bus_address),
+diff --git a/tests/unit/caches/cache_tb.sv b/tests/unit/caches/cache_tb.sv
+index 3a25036..1888cdd 100644
+--- a/tests/unit/caches/cache_tb.sv
++++ b/tests/unit/caches/cache_tb.sv
+@@ -74,6 +74,7 @@ module cache_tb #(
+   // Bus clients
+   logic        fetch_request, fetch_burst, fetch_cacheable, fetch_beat, fetch_done, fetch_error;
+   logic [31:0] fetch_address;
++  logic        bus_clear;
+   logic        data_request, data_write, data_burst, data_cacheable, data_beat, data_done, data_error;
+   logic [31:0] data_address, data_wdata, response_rdata;
+   logic [2:0]  data_size;
+@@ -99,7 +100,7 @@ module cache_tb #(
+     .tag0_wdata(i_tag_wdata[0]), .tag0_mask(i_tag_mask[0]), .tag0_old(i_tag_old[0]), .tag0_rdata(i_tag_rdata[0]),
+     .tag1_request(i_tag_request[1]), .tag1_write(i_tag_write[1]), .tag1_address(i_tag_address[1]),
+     .tag1_wdata(i_tag_wdata[1]), .tag1_mask(i_tag_mask[1]), .tag1_old(i_tag_old[1]), .tag1_rdata(i_tag_rdata[1]),
+-    .bus_request(fetch_request), .bus_address(fetch_address), .bus_burst(fetch_burst), .bus_cacheable(fetch_cacheable),
++    .bus_clear(bus_clear), .bus_request(fetch_request), .bus_address(fetch_address), .bus_burst(fetch_burst), .bus_cacheable(fetch_cacheable),
+     .bus_beat(fetch_beat), .bus_done(fetch_done), .bus_error(fetch_error), .bus_rdata(response_rdata)
+   );
+ 
+@@ -118,7 +119,7 @@ module cache_tb #(
+     .tag0_wdata(d_tag_wdata[0]), .tag0_mask(d_tag_mask[0]), .tag0_old(d_tag_old[0]), .tag0_rdata(d_tag_rdata[0]),
+     .tag1_request(d_tag_request[1]), .tag1_write(d_tag_write[1]), .tag1_address(d_tag_address[1]),
+     .tag1_wdata(d_tag_wdata[1]), .tag1_mask(d_tag_mask[1]), .tag1_old(d_tag_old[1]), .tag1_rdata(d_tag_rdata[1]),
+-    .bus_request(data_request), .bus_write(data_write), .bus_address(data_address), .bus_size(data_size),
++    .bus_clear(bus_clear), .bus_request(data_request), .bus_write(data_write), .bus_address(data_address), .bus_size(data_size),
+     .bus_burst(data_burst), .bus_cacheable(data_cacheable), .bus_wdata(data_wdata),
+     .bus_beat(data_beat), .bus_done(data_done), .bus_error(data_error), .bus_rdata(response_rdata)
+   );
+@@ -140,7 +141,7 @@ module cache_tb #(
+   );
+ 
+   ahb_master u_ahb_master (
+-    .clk(clk), .rst_n(rst_n), .scan_mode(1'b0),
++    .clk(clk), .rst_n(rst_n), .scan_mode(1'b0), .client_clear(bus_clear),
+     .data_request(data_request), .data_write(data_write), .data_address(data_address), .data_size(data_size),
+     .data_burst(data_burst), .data_cacheable(data_cacheable), .data_wdata(data_wdata),
+     .data_beat(data_beat), .data_done(data_done), .data_error(data_error),
+diff --git a/tests/unit/infra/clock_control_tb.sv b/tests/unit/infra/clock_control_tb.sv
+index 6293ad0..630192f 100644
+--- a/tests/unit/infra/clock_control_tb.sv
++++ b/tests/unit/infra/clock_control_tb.sv
+@@ -22,6 +22,7 @@ module clock_control_tb;
+   logic clk_ring;
+   logic core_rst_n;
+   logic ring_domain_rst_n;
++  logic result_rst_n;
+   logic shift_mode;
+   logic scan_phase;
+ 
+diff --git a/tests/unit/infra/config_ring_tb.sv b/tests/unit/infra/config_ring_tb.sv
+index 247ffd7..f434e22 100644
+--- a/tests/unit/infra/config_ring_tb.sv
++++ b/tests/unit/infra/config_ring_tb.sv
+@@ -12,6 +12,8 @@ module config_ring_tb;
+   logic        rst_n = 1'b0;
+   logic        ring_clk = 1'b0;
+   logic        ring_rst_n = 1'b0;
++  logic        result_rst_n;
++  logic [1:0]  result_reset_stages = '0;
+   logic        ring_sel = 1'b0;
+   logic        ring_in = 1'b0;
+   logic        ring_out;
+@@ -45,6 +47,17 @@ module config_ring_tb;
+ 
+   config_ring dut (.*);
+ 
++  // Release the ring reset on clk for the core side of the result handshake
++  always @(posedge clk or negedge ring_rst_n) begin
++    if (!ring_rst_n) begin
++      result_reset_stages <= '0;
++    end else begin
++      result_reset_stages <= {result_reset_stages[0], 1'b1};
++    end
++  end
++
++  assign result_rst_n = result_reset_stages[1];
++
+   int errors = 0;
+   realtime copy_time;
+   realtime update_ns;

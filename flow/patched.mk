@@ -1,0 +1,98 @@
+# Release 1.5: the frozen sources with their patches, laid out anew
+
+PATCHED_DIR ?= build/barometer_1v5
+PATCHED_SOURCES = $(PATCHED_DIR)/src
+PATCHED_BUILD = $(PATCHED_DIR)/barometer
+PATCHED_CONFIG = signoff/barometer_1v5.toml
+PATCHES = eco/pass_timeout.patch eco/reset_crossings.patch
+PATCHED_FROZEN = $(wildcard rtl/*.sv tb/*.sv model/*.py tests/model/*.py tests/cases/slice_signatures.hex tests/unit/test_core/* tests/unit/infra/* tests/unit/caches/*)
+PATCHED_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PATCHED_DIR)/design.json
+
+# The final-layout targets run on the patched build folder with its own
+# configuration and RTL
+PATCHED_MAKE = $(MAKE) BUILD_DIR=$(PATCHED_BUILD) CONFIG=$(PATCHED_CONFIG) RTL_FILES="$$($(PATCHED_FILES))"
+PATCHED_OWN_CHECKS = check-utilization check-spares check-skew check-holdshare check-scan check-ir-shift sim-reset sim-scan check-views check-pg check-eco-scope antenna-strict
+
+.PHONY: patched-sources patched-test patched-bench patched-unit patched-ci patched-place patched-check-floorplan patched-early patched-layout \
+  patched-signoff patched-own-checks patched-production-march patched-replay-compare patched-power-corners \
+  patched-views-commit patched-picture patched-checks
+
+patched-sources: $(PATCHED_DIR)/design.json
+
+# Copy the frozen sources and apply the patches in order
+# patch runs without fuzz, so a patch that no longer applies stops the build.
+# The old design description goes first, so that sign-off never reads a
+# half-patched copy.
+$(PATCHED_DIR)/design.json: $(call source,$(PATCHES) design.json scripts/eco_design.py $(PATCHED_FROZEN))
+	rm -rf $(PATCHED_SOURCES) $@ && mkdir -p $(PATCHED_SOURCES)
+	cp --parents $(PATCHED_FROZEN) $(PATCHED_SOURCES)/
+	for file in $(PATCHES); do \
+	  echo "patched-sources: $$file"; \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(PATCHED_SOURCES) < $$file || exit 1; \
+	done
+	python3 scripts/eco_design.py design.json $(PATCHED_SOURCES) > $@.tmp && mv $@.tmp $@
+
+# Run the fast checks on the patched copy
+patched-test: patched-sources
+	cd $(PATCHED_SOURCES) && python3 -m pytest -q tests/model
+	signoff run $(PATCHED_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/barometer_1v5_test
+
+patched-bench: patched-sources
+	signoff run $(PATCHED_CONFIG) --only design,bench -j $(JOBS) --out build/signoff/barometer_1v5_bench
+
+# Run the unit benches on the patched copy
+patched-unit: patched-sources
+	$(MAKE) -C $(PATCHED_SOURCES)/tests/unit/infra BUILD=$(abspath $(PATCHED_DIR))/unit/infra
+	$(MAKE) -C $(PATCHED_SOURCES)/tests/unit/test_core run-scheduler BUILD=$(abspath $(PATCHED_DIR))/unit
+	$(MAKE) -C $(PATCHED_SOURCES)/tests/unit/caches run BUILD_DIR=$(abspath $(PATCHED_DIR))/unit/caches
+
+# Run the patched design's checks that CI runs on every landing
+patched-ci: patched-test patched-unit
+
+# Run the flow on the patched copy
+patched-place: patched-sources
+	$(PATCHED_MAKE) place
+
+patched-check-floorplan: patched-place
+	$(PATCHED_MAKE) check-floorplan
+
+patched-early: patched-place
+	signoff run $(PATCHED_CONFIG) --early $(PATCHED_BUILD)/3_place.odb -j $(JOBS) --out build/signoff/barometer_1v5_early
+
+patched-layout: patched-sources
+	$(PATCHED_MAKE) gds views
+
+# Sign off the patched layout
+patched-signoff: patched-layout
+	signoff run $(PATCHED_CONFIG) -j $(JOBS) --out build/signoff/barometer_1v5
+
+patched-own-checks: patched-layout
+	status=0; \
+	for check in $(PATCHED_OWN_CHECKS); do \
+	  $(PATCHED_MAKE) $$check || { echo "patched-own-checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+patched-production-march: patched-layout
+	$(PATCHED_MAKE) -j 3 production-march
+
+patched-power-corners: patched-layout
+	$(PATCHED_MAKE) power-corners
+
+patched-views-commit: patched-layout
+	$(PATCHED_MAKE) views-commit COMMITTED_DIR=views/barometer_1v5
+
+# Replay the patched bench on the patched RTL and on both netlists
+patched-replay-compare: patched-layout
+	$(PATCHED_MAKE) replay-compare REPLAY_DIR=$(PATCHED_DIR)/replay REPLAY_RTL="$$($(PATCHED_FILES))" REPLAY_BENCH=$(PATCHED_SOURCES)/tb/barometer_tb.sv
+
+patched-picture: patched-layout
+	$(OPENROAD_PYTHON) flow/picture.py $(PATCHED_BUILD)/final.odb runs/barometer_1v5.png
+
+# Sign off the patched layout, then run its own checks and the production test
+patched-checks: patched-layout
+	status=0; \
+	$(MAKE) patched-signoff || status=1; \
+	$(MAKE) patched-own-checks || status=1; \
+	$(MAKE) patched-production-march || status=1; \
+	exit $$status
