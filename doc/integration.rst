@@ -175,9 +175,9 @@ Resets
 at any time and is released inside the block through two flops of its own clock. You
 need not synchronize it. The two resets are independent and may be released in either
 order. After ``rst_n`` is released, the ring sends its last settings to the core domain
-again, and S1 bit 5 rises once the core domain has taken them. The first frame after a
-release of ``ring_rst_n`` must begin with a rise of ``ring_sel``. A core reset alone lets bus
-transfers already started complete, and a ring reset alone leaves the caches and the
+again, and S1 bit 5 rises once a snapshot taken after the core domain has them reaches
+the ring. The first frame after a release of ``ring_rst_n`` must begin with a rise of
+``ring_sel``. A core reset alone lets bus transfers already started complete, and a ring reset alone leaves the caches and the
 online test running. After a core reset the caches hold ``ready`` low until they have
 invalidated their tags, and the cores must wait for ``ready`` before their first fetch.
 
@@ -185,7 +185,7 @@ invalidated their tags, and the cores must wait for ``ready`` before their first
 it to the safety manager, and read the first failing slice through the ring before you
 reset the core domain, because the reset clears the results.
 
-From release 1.5 ``core_fault`` also rises when a pass has counted 600,000 cycles (5 ms at
+``core_fault`` also rises when a pass has counted 600,000 cycles (5 ms at
 120 MHz) without ending, which happens when the cores leave fewer idle cycles than the
 test needs. Read S3 to tell the two causes apart:
 
@@ -247,7 +247,7 @@ To run the online test:
    The walk of the default slice table starts once the core domain has the setting.
 3. Watch ``core_fault``. Read S3 with any later frame: bit 8 says that a slice has failed,
    bits 7:0 give the first failing table entry and bits 16:9 the number of passes. With
-   bit 8 low, a high ``core_fault`` is a pass time-out (release 1.5).
+   bit 8 low, a high ``core_fault`` is a pass time-out.
 4. Clear a fault with S1 bit 1 in one frame, after the first failing slice has been read.
 
 To run the production test, which destroys the contents of every memory:

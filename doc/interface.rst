@@ -282,7 +282,7 @@ S1, test control (8 bits)
      - test enable as delivered
    * - 1
      - fault clear, acts once for each frame that carries 1
-     - ``core_fault``: a slice has failed, or from release 1.5 a pass has counted 600,000
+     - ``core_fault``: a slice has failed, or a pass has counted 600,000
        cycles without ending
    * - 2
      - production start, acts once for each frame that carries 1 and is ignored while
@@ -376,8 +376,8 @@ cycles spent on each word, whose limit is given in the Barometer-OST specificati
 of one slice. Bits 66:49 read 0 unless the last production test failed. A production test
 failure does not set ``core_fault`` or the slice fields.
 
-``core_fault`` has two causes. A slice failure sets it together with bits 7:0 and 8. From
-release 1.5 a pass time-out sets it alone: when the running pass has counted 600,000 of the
+``core_fault`` has two causes. A slice failure sets it together with bits 7:0 and 8. A pass
+time-out sets it alone: when the running pass has counted 600,000 of the
 cycles that bits 36:17 count, ``core_fault`` rises at the next clock edge and is set again
 in every cycle until the pass ends, so a fault clear has no effect until then. A pass of
 exactly 600,000 counted cycles raises nothing. The Barometer-OST specification, Results,
@@ -445,10 +445,10 @@ Where requests meet
    * - Fault clear in the cycle in which a slice fails
      - The failure stands. ``core_fault`` stays set, and the failing slice becomes the
        first failing slice.
-   * - Fault clear while the running pass is past its time-out (release 1.5)
+   * - Fault clear while the running pass is past its time-out
      - No effect. ``core_fault`` stays set until the pass ends and a later fault clear
        arrives.
-   * - Production start while the running pass is past its time-out (release 1.5)
+   * - Production start while the running pass is past its time-out
      - Production test runs as usual and its count starts again from 0 after it.
        ``core_fault`` stays set until a fault clear.
 
@@ -486,21 +486,26 @@ after the reset pin rises. A pin that rises close to an edge may miss that edge.
      - Low.
      - No effect.
    * - AHB master
-     - Every address and data phase already issued completes with its data, and a refill
-       burst ends after its current beat. No new address phase starts, and ``htrans``
-       is IDLE from then until a few cycles after the release.
+     - Every address and data phase already issued completes with its data. A new
+       address phase can start on the first rising edge of ``clk`` after ``rst_n``
+       falls, and none starts from the second. The second beat of a refill can follow on
+       the first two edges, and none follows from the third. ``htrans`` is then IDLE until
+       a few cycles after the release. A fall close to an edge may miss that edge.
      - No effect.
    * - Ring
      - Frames shift as usual. S1 bit 5 reads 0 from about two ``ring_clk`` edges after
        the reset asserts, and the other read fields hold their last values from before
-       the reset. After the release the ring re-sends the last S0, S1 and S2 shadows,
-       and S1 bit 5 rises once the core domain has taken them. Fault clear, production
+       the reset. After the release the ring re-sends the last S0, S1 and S2 shadows.
+       S1 bit 5 rises when the first snapshot taken after the core domain has taken them
+       arrives, together with the core domain's values after the reset. Fault clear, production
        start and table commands are dropped from this re-send and from frames that end
        before it. A frame whose capture reads S1 bit 5 as 1 keeps its commands.
      - Frames are ignored during the reset, and a frame cut by it is not applied. A reset within
        about one ``ring_clk`` period after a frame has ended delivers either that whole
-       frame or nothing. The read fields read 0 until the next snapshot arrives, a few
-       cycles after the release. The next frame must begin with a rise of ``ring_sel``
+       frame or nothing. The read fields, S1 bit 5 included, read 0 until a snapshot taken
+       after the release arrives. A frame whose capture edge is up to the fifth rising
+       edge of ``ring_clk`` after ``ring_rst_n`` rises reads 0, and one captured from
+       the sixth edge reads the new snapshot. The next frame must begin with a rise of ``ring_sel``
        after the release, so a ``ring_sel`` that is already high at the release is
        first taken low. The core domain keeps its settings and the test runs on.
 

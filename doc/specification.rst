@@ -350,7 +350,7 @@ failing slice is recorded, and a failure in the cycle of a fault clear stands. T
 count, the length of the last pass and the largest slice length are read through the
 results station of the ring.
 
-From release 1.5 a pass that runs too long also sets ``core_fault``. The scheduler counts
+A pass that runs too long also sets ``core_fault``. The scheduler counts
 the cycles of the running pass in which the walk is enabled or a slice is running, which
 are the cycles that the length of the last pass reports. In every cycle in which that
 count already stands at 600,000 or more, ``core_fault`` is set at the clock edge that ends
@@ -362,9 +362,8 @@ the pass has ended, the count is back at 0 and a fault clear clears ``core_fault
 before. The count saturates at 2^20 - 1, which is above the limit, and it holds while the
 test is disabled and no slice runs, so ``core_fault`` stays set through both. The slice
 fields (S3 bits 7:0 and 8) do not change, so ``core_fault`` high with S3 bit 8 low tells
-the system that a pass timed out. The time-out adds no register. It is made from spare
-cells by a change of metal and vias alone on the layout of release 1.4 (Release 1.5
-time-out below).
+the system that a pass timed out. The time-out is part of release 1.5 (Release 1.5
+below).
 
 Throughput
 ~~~~~~~~~~
@@ -394,8 +393,8 @@ idle cycles a word.
 
 Under heavier traffic a pass runs longer, and with no idle cycle at all a slice waits and
 the pass never ends. The system would then take its memories as tested every 5 ms when
-they are not, so from release 1.5 the time-out of the Results section sets ``core_fault``
-after 600,000 counted cycles.
+they are not, so the time-out of the Results section sets ``core_fault`` after 600,000
+counted cycles.
 
 Production test
 ---------------
@@ -462,6 +461,16 @@ each station copies its shift register into its shadow register. The core domain
 shadows through a request and acknowledge handshake with two-flop synchronizers, and it
 returns its results the same way. The fields of the stations and the timing of a frame are
 given in the Barometer-OST interface.
+
+Each reset clears only logic whose readers it clears at the same moment, so nothing that
+the other domain reads changes asynchronously. The update register and its command flag
+have no reset, and the core domain takes the settings and the commands of one frame
+together. The result handshake runs on the ring reset in both domains, through a
+synchronizer on ``clk`` for its core side, so a core reset leaves a snapshot that the ring
+side may be copying as it is. The core side loads a snapshot and offers it one cycle
+later, and only while the core domain has its configuration. A snapshot loaded at the edge
+where a core reset asserts is therefore never offered. S1 bit 5 reads a valid flag of the
+ring side, which a ring reset or a core reset clears and the next snapshot sets.
 
 Clocks and modes
 ----------------
@@ -547,17 +556,19 @@ when it accepts its first transfer afterwards.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The caches, register files, engines, scheduler and the core side of the ring go to their
-reset state. Slices in progress are lost, ``core_fault`` and the time-out's count clear,
+The caches, register files, engines, scheduler and the core side of the ring, apart from
+the result handshake, go to their reset state. Slices in progress are lost, ``core_fault`` and the time-out's count clear,
 and the ring reads the core results as invalid. After the reset ends the caches invalidate and the scheduler
 writes the default table. The ring side then sends its last S0, S1 and S2 shadows again,
 with their commands masked, and the configuration returns without a new frame.
 
 The AHB master and its write-data register do not take the core reset directly. The fall
-of ``rst_n`` sets a request flop asynchronously, two flops on ``clk_group2`` synchronize
-it, and from then on the master starts no new address phase and does not continue a refill
-burst. It resets on the clock edge after all address and data phases that it has issued
-are complete, and the fabric does not see a transfer cut short. It stays in reset until a
+of ``rst_n`` sets a request flop asynchronously. One flop samples it, and from the next
+edge the master starts no new address phase, and the caches clear their bus requests.
+Two more flops synchronize it, and from then on the master does not continue a refill
+burst. The caches' bus requests and fill flags take no reset, so no request that the
+master reads changes between edges. The master resets on the clock edge after all address
+and data phases that it has issued are complete, and the fabric does not see a transfer cut short. It stays in reset until a
 few cycles after ``rst_n`` rises. At power-up, with random flop contents, the master may
 run one transfer before it resets.
 
@@ -1001,52 +1012,25 @@ supplies before it sets dont_touch.
 spare stage. A spare with a pin off its cluster's tie nets is reported as in use and left
 out of the tie rules.
 
-Release 1.5 time-out
-~~~~~~~~~~~~~~~~~~~~
+Release 1.5
+~~~~~~~~~~~
 
-Release 1.5 adds the time-out of the Results section to the routed layout of release 1.4
-by a change of metal and vias alone. The frozen RTL, bench, model and flow stay as they
-are, and ``make`` still rebuilds release 1.4. The RTL, bench, model and unit-bench changes
-are the patch ``eco/pass_timeout.patch``, which ``make eco-sources`` applies without fuzz to
-a copy in ``build/pass_timeout/src``. A patch that no longer applies stops the build.
+Release 1.5 is the frozen sources with two patches, laid out anew by the same flow. The
+patch ``eco/pass_timeout.patch`` adds the time-out of the Results section, and
+``eco/reset_crossings.patch`` the reset crossings of the configuration ring, the caches
+and the AHB master given under Configuration ring and Core reset alone. ``make
+patched-sources`` applies them in that order, without fuzz, to a copy in
+``build/barometer_1v5/src``, and a patch that no longer applies stops the build. The
+frozen RTL, bench, model and flow stay as they are, and ``make`` still rebuilds release
+1.4.
 
-The new term, count bits 19 to 6 compared with 600,000, is cut from the patched RTL at the
-count registers and mapped by ``flow/eco_term.tcl`` onto the cell kinds of a spare
-cluster, and the OR with core_fault's old next state is mapped apart from it. That gives
-15 gates: five NOR2, three NAND2, four inverters, two AOI21 and one OAI21.
-``scripts/eco_changes.py`` places each gate at the mean of the pins it shares nets with and
-takes the nearest free spare of its kind. The term's 13 gates sit in clusters 43 and 38,
-beside the count's flops, and the join's two gates in cluster 32, 41 um from core_fault's
-flop. The one net from the term to the join runs 202 um and is driven from cluster 38's
-``buf_4``, since a drive-1 gate pays up to 0.24 ns for 150 um. The list that it writes is
-committed as ``eco/pass_timeout.txt``, and the build fails if the list written from the
-release database differs from it.
-
-Release 1.4's synthesis kept one flop for ``core_fault`` and ``slice_failed``, and one ring
-snapshot and one ring copy for S1 bit 1 and S3 bit 8, because those signals were always
-equal. The time-out sets ``core_fault`` alone, so the fix needs three more state bits, and
-``eco/pass_timeout_split.txt`` gives them three spare flops:
-
-=============================  ===================  ===================================
-Register of the patched RTL    Spare flop           Next state, clock and reset
-=============================  ===================  ===================================
-``slice_failed``               ``spare_32_flop``    old next state of ``core_fault`` with
-                                                    its own output (AOI21 and inverter),
-                                                    ``clk_group2`` leaf, core reset
-``result_snapshot[15]``        ``spare_31_flop``    multiplexer on the snapshot enable,
-                                                    ``clk_group2`` leaf, tied high
-``result_copy[15]``            ``spare_61_flop``    multiplexer on the copy enable,
-                                                    ``clk_ring`` leaf, ring reset
-=============================  ===================  ===================================
-
-The release's flops keep ``core_fault``, S3 bit 8's snapshot and S3 bit 8's copy. The loads
-that read ``slice_failed`` (the first failing slice and S3 bit 8's snapshot) and S1 bit 1's
-read move to the new flops. Each clock, reset and enable comes from the nearest branch of
-its tree with a free load, so no net exceeds the fanout of 8. The three flops stay outside
-the scan chains. One NAND2 read the ring copy for both S1 bit 1 and S3 bit 8, so S3 bit 8
-gets a spare NAND2 of its own on the same enable. The fix uses 24 spares in clusters 31,
-32, 38, 43 and 61, and removes the tie net of one tie cell whose eight pins all went into
-use.
+The repair of the reset crossings adds flops and moves resets, which the spare cells do
+not serve, so the time-out is not made as a change of metal alone. Its metal-only
+scripts on release 1.4's routed database (``flow/pass_timeout.mk``,
+``flow/pass_timeout_layout.mk``, ``flow/masks.mk``, ``flow/eco_term.tcl``,
+``flow/eco_join.sv``, ``scripts/eco_changes.py``, ``scripts/compare_masks.py``,
+``eco/pass_timeout.txt`` and ``eco/pass_timeout_split.txt``) stay in the tree outside the
+build, and run at the commit that the README names.
 
 
 Decoupling

@@ -350,6 +350,352 @@ index a03eebe..b2c41d1 100644
      .bus_request      (bus_request),
      .bus_write        (unused_bus_write),
      .bus_address      (bus_address),
+diff --git a/tb/barometer_tb.sv b/tb/barometer_tb.sv
+index a3d30a5..31b35f3 100644
+--- a/tb/barometer_tb.sv
++++ b/tb/barometer_tb.sv
+@@ -19,6 +19,7 @@ module barometer_tb;
+   localparam int FRAME_BITS = 138;
+   localparam int RING_GAP = 16;
+   localparam int PASS_LIMIT = 600000;
++  localparam real RING_PERIOD_NS = 40.0;
+ 
+   // Run options
+   string test_name = "workload";
+@@ -1114,6 +1115,16 @@ module barometer_tb;
+     return ring_result_status[66:62];
+   endfunction
+ 
++  // Read fields of the last frame, S0 at the top
++  function automatic bit [FRAME_BITS-1:0] ring_capture();
++    return {ring_cache_status, ring_control_status, ring_table_status, ring_result_status};
++  endfunction
++
++  function automatic string capture_text(bit [FRAME_BITS-1:0] capture);
++    return $sformatf("S0 0x%04h S1 0x%02h S2 0x%011h S3 0x%018h", capture[137:124],
++                     capture[123:116], capture[115:72], capture[71:0]);
++  endfunction
++
+   function automatic bit [13:0] configuration_bits();
+     return {configuration_dcache_base, configuration_dcache_enable, configuration_icache_base,
+             configuration_icache_enable};
+@@ -1842,6 +1853,219 @@ module barometer_tb;
+     configuration_stable = 1'b1;
+     load_miss(1'b1, probe);
+     load_hit(1'b1, probe);
++
++    ring_reset_after_frame();
++    core_reset_before_capture();
++    long_ring_reset_frames();
++  endtask
++
++  // Ring reset just after a frame
++  // The reset falls 0 to 3 ring_clk periods after the copy edge of a frame that changes
++  // the test enable and writes a table entry. Either both arrive or neither does.
++  task automatic ring_reset_after_frame();
++    localparam int STEPS = 32;
++    localparam bit [7:0] ENTRY = 8'd200;
++    localparam bit [31:0] WRITTEN = 32'h0000_0200;
++    bit old_enable;
++    bit [7:0] control;
++    bit [31:0] data;
++    bit enable_seen;
++    bit write_seen;
++    int unsigned delivered;
++    real delay_ns;
++
++    note("ring reset just after a frame");
++    old_enable = configuration_test_enable;
++    table_read(MACRO_TABLE, ENTRY, data);
++    check(data == 32'h0, $sformatf("table entry %0d is 0x%08h before the sweep, expected 0",
++                                   ENTRY, data));
++    delivered = 0;
++    for (int step = 0; step < STEPS; step++) begin
++      delay_ns = (step + 0.5) * 3.0 * RING_PERIOD_NS / STEPS;
++
++      // Pulse ring_rst_n after the copy edge
++      configuration_test_enable = ~old_enable;
++      fork
++        table_write(MACRO_TABLE, ENTRY, WRITTEN);
++        begin
++          @(negedge ring_sel);
++          #(RING_PERIOD_NS / 2.0 + delay_ns);
++          ring_rst_n = 1'b0;
++          #(4 * period_ns);
++          ring_rst_n = 1'b1;
++        end
++      join
++
++      // Read the test enable and the entry, and restore both
++      // The extra gap lets the snapshot return after the ring reset, since a capture
++      // before it reads the test enable as 0.
++      repeat (RING_GAP) @(negedge ring_clk);
++      configuration_test_enable = old_enable;
++      ring_frame(.command(TABLE_READ), .macro(MACRO_TABLE), .entry(ENTRY));
++      control = ring_control_status;
++      ring_frame(.command(TABLE_WRITE), .macro(MACRO_TABLE), .entry(ENTRY), .data(32'h0));
++      data = ring_table_status[43:12];
++      check(ring_table_status[11:2] == {ENTRY, MACRO_TABLE},
++            $sformatf("table read of entry %0d returned macro %0d entry %0d", ENTRY,
++                      ring_table_status[3:2], ring_table_status[11:4]));
++      check(control[5] == 1'b1, $sformatf("S1 0x%02h without core results valid %.1f ns after a ring reset",
++                                          control, delay_ns));
++      enable_seen = control[0] != old_enable;
++      write_seen = data == WRITTEN;
++      if (enable_seen && write_seen)
++        delivered++;
++      if (enable_seen != write_seen || (!write_seen && data != 32'h0))
++        fail($sformatf("ring reset %.1f ns after the copy edge: test enable %b, table entry %0d 0x%08h, expected the whole frame or none of it",
++                       delay_ns, control[0], ENTRY, data));
++    end
++    note($sformatf("ring reset just after a frame: %0d of %0d frames delivered", delivered, STEPS));
++  endtask
++
++  // Core reset before a capture edge
++  // rst_n falls 0 to 4 ring_clk periods before the capture edge of a frame that only
++  // reads. The frame must read the values from before the reset, except S1 bit 5.
++  task automatic core_reset_before_capture();
++    localparam int STEPS = 96;
++    localparam bit [7:0] ENTRY = 8'd5;
++    bit [FRAME_BITS-1:0] reference;
++    bit [FRAME_BITS-1:0] previous;
++    bit [FRAME_BITS-1:0] expected;
++    bit [FRAME_BITS-1:0] capture;
++    bit [FRAME_BITS-1:0] compared;
++    bit settled;
++    int unsigned frames;
++    int unsigned valid_low;
++    real lead_ns;
++
++    note("core reset before a capture edge");
++    configure(1'b1, 6'd12, 1'b1, 6'd40);
++    set_test_enable(1'b1);
++    configuration_stable = 1'b0;
++
++    // Leave S2 out of the settling
++    // A core reset clears it, and the read in each frame fills it again.
++    compared = '1;
++    compared[115:72] = '0;
++
++    // Take the reference after a first core reset
++    #1;
++    rst_n = 1'b0;
++    wait_cycles(20);
++    #1;
++    rst_n = 1'b1;
++    previous = '0;
++    settled = 1'b0;
++    for (frames = 0; frames < 10 && !settled; frames++) begin
++      ring_frame(.command(TABLE_READ), .macro(MACRO_TABLE), .entry(ENTRY));
++      capture = ring_capture();
++      settled = ring_control_status[5] && !ring_control_status[6]
++                && (capture & compared) == (previous & compared);
++      previous = capture;
++    end
++    check(settled, "read fields did not settle after a core reset");
++    reference = previous & compared;
++    reference[115:72] = {default_entry(ENTRY), ENTRY, MACRO_TABLE, 2'b00};
++    note($sformatf("core reset before a capture edge: reference %s", capture_text(reference)));
++
++    valid_low = 0;
++    for (int step = 0; step < STEPS; step++) begin
++      lead_ns = (step + 0.5) * 4.0 * RING_PERIOD_NS / STEPS;
++
++      // Wait for the reference and read the entry
++      settled = 1'b0;
++      for (frames = 0; frames < 10 && !settled; frames++) begin
++        ring_frame(.command(TABLE_READ), .macro(MACRO_TABLE), .entry(ENTRY));
++        settled = (ring_capture() & compared) == (reference & compared);
++      end
++      check(settled, $sformatf("read fields did not return to the reference after a core reset: %s",
++                               capture_text(ring_capture())));
++
++      // Lower rst_n before the capture edge, 4.5 periods after this falling edge
++      // The frame starts 0 to 6 periods later from step to step, to move the result
++      // handshake, which runs on its own, against the capture edge.
++      repeat (step % 7) @(negedge ring_clk);
++      @(negedge ring_clk);
++      fork
++        begin
++          repeat (3) @(negedge ring_clk);
++          ring_frame();
++        end
++        begin
++          #(4.5 * RING_PERIOD_NS - lead_ns);
++          rst_n = 1'b0;
++          #(lead_ns);
++          wait_cycles(4);
++          #1;
++          rst_n = 1'b1;
++        end
++      join
++
++      // Check the values from before the reset
++      capture = ring_capture();
++      expected = reference;
++      expected[121] = capture[121];
++      if (!capture[121])
++        valid_low++;
++      if (capture != expected)
++        fail($sformatf("core reset %.1f ns before the capture edge: read %s, expected %s",
++                       lead_ns, capture_text(capture), capture_text(expected)));
++    end
++    note($sformatf("core reset before a capture edge: %0d steps, S1 bit 5 read 0 in %0d", STEPS,
++                   valid_low));
++    wait_ready(3000);
++    configuration_stable = 1'b1;
++  endtask
++
++  // Frames after a long ring reset
++  // ring_rst_n stays low over two passes of the idle walk, so the pass count moves on.
++  // A frame begun soon after the release must read zeros or a snapshot taken after it.
++  task automatic long_ring_reset_frames();
++    localparam int HOLD_CYCLES = 90000;
++    bit [FRAME_BITS-1:0] capture;
++    bit [FRAME_BITS-1:0] current;
++    bit [7:0] count_before;
++    bit [7:0] count;
++    bit fresh;
++
++    note("frames after a long ring reset");
++    register_traffic.enable = 1'b0;
++    for (int edges = 4; edges <= 8; edges++) begin
++      ring_frame();
++      count_before = result_pass_count();
++      check(ring_control_status == 8'h21,
++            $sformatf("S1 0x%02h before the ring reset, expected 0x21", ring_control_status));
++
++      // Hold ring_rst_n low, then begin a frame after the given edge
++      @(negedge clk);
++      #1;
++      ring_rst_n = 1'b0;
++      wait_cycles(HOLD_CYCLES);
++      #1;
++      ring_rst_n = 1'b1;
++      repeat (edges) @(posedge ring_clk);
++      ring_frame();
++      capture = ring_capture();
++      count = capture[16:9];
++      ring_frame();
++      current = ring_capture();
++      check(8'(result_pass_count() - count_before) >= 8'd2,
++            $sformatf("pass count moved from %0d to %0d during the ring reset, expected two passes",
++                      count_before, result_pass_count()));
++
++      // Accept zeros or a snapshot from after the release
++      if (!capture[121])
++        fresh = capture == '0;
++      else if (count == result_pass_count())
++        fresh = capture == current;
++      else
++        fresh = count + 8'd1 == result_pass_count() && count != count_before
++                && capture[137:37] == current[137:37] && capture[8:0] == current[8:0];
++      note($sformatf("frame captured on edge %0d after a ring reset: S1 0x%02h, pass count %0d, %0d before the reset",
++                     edges + 1, capture[123:116], count, count_before));
++      if (!fresh)
++        fail($sformatf("frame captured on edge %0d after a long ring reset read %s, current %s, pass count %0d before the reset",
++                       edges + 1, capture_text(capture), capture_text(current), count_before));
++    end
+   endtask
+ 
+   // Bus errors
+@@ -2011,6 +2235,76 @@ module barometer_tb;
+     end
+   endtask
+ 
++  // Frames after a ring reset release
++  // Each frame begins 1 to 14 ring_clk edges after a ring reset of 20 to 220 cycles, and
++  // must read all zeros or the values from before the reset. The capture edges of both
++  // kinds give the delay of the first snapshot after a release.
++  task automatic ring_reset_release_frames();
++    localparam int STEPS = 84;
++    localparam int EDGES = 14;
++    bit [FRAME_BITS-1:0] reference;
++    bit [FRAME_BITS-1:0] capture;
++    int unsigned zeros [EDGES + 2];
++    int unsigned snapshots [EDGES + 2];
++    int unsigned others [EDGES + 2];
++    int unsigned edges;
++    int unsigned width;
++    int latest_zeros;
++    int first_settled;
++
++    note("frames after a ring reset release");
++    ring_frame();
++    reference = ring_capture();
++    check(ring_control_status == 8'h21,
++          $sformatf("S1 0x%02h before the ring reset sweep, expected 0x21", ring_control_status));
++    zeros = '{default: 0};
++    snapshots = '{default: 0};
++    others = '{default: 0};
++    for (int step = 0; step < STEPS; step++) begin
++      edges = 1 + step % EDGES;
++      width = 20 + (step * 29) % 201;
++
++      // Pulse ring_rst_n, then begin a frame after the given edge
++      @(negedge clk);
++      #1;
++      ring_rst_n = 1'b0;
++      wait_cycles(width);
++      #1;
++      ring_rst_n = 1'b1;
++      repeat (edges) @(posedge ring_clk);
++      ring_frame();
++
++      // Sort the capture by its edge
++      capture = ring_capture();
++      if (capture == '0)
++        zeros[edges + 1]++;
++      else if (capture == reference)
++        snapshots[edges + 1]++;
++      else begin
++        others[edges + 1]++;
++        fail($sformatf("frame captured on edge %0d after a ring reset of %0d cycles read %s, expected zeros or %s",
++                       edges + 1, width, capture_text(capture), capture_text(reference)));
++      end
++    end
++    ring_frame();
++    check(ring_capture() == reference,
++          $sformatf("read fields changed during the ring reset sweep: %s", capture_text(ring_capture())));
++
++    // Report the snapshot delay
++    latest_zeros = 0;
++    first_settled = 2;
++    for (int e = 2; e <= EDGES + 1; e++) begin
++      note($sformatf("capture on edge %0d after the release: %0d zeros, %0d snapshots, %0d others", e,
++                     zeros[e], snapshots[e], others[e]));
++      if (zeros[e] != 0)
++        latest_zeros = e;
++      if (zeros[e] != 0 || others[e] != 0)
++        first_settled = e + 1;
++    end
++    note($sformatf("ring reset release: zeros read up to edge %0d, the snapshot on every edge from %0d",
++                   latest_zeros, first_settled));
++  endtask
++
+   // Pass time-out of the first pass of the ring run
+   // From the ports the count start is known only to within the delivery of the
+   // enable frame, whose update crosses into the core domain through two-flop
+@@ -2041,6 +2335,10 @@ module barometer_tb;
+     note($sformatf("pass time-out: count started on edge %0d, %0d edges after ring_sel fell, core_fault due on edge %0d",
+                    start_edge, delivery, timeout_edge));
+ 
++    // Sweep ring resets while the held pass keeps every read field constant
++    ring_reset_release_frames();
++    check(port_cycle < timeout_edge, "the ring reset sweep ran past the pass time-out");
++
+     // Keep fetching until the time-out
+     while (port_cycle < timeout_edge + 100) begin
+       @(negedge clk);
+@@ -2529,7 +2827,7 @@ module barometer_tb;
+     limit_ns = 2.0e6;
+     if ($test$plusargs("test=workload") || $test$plusargs("test=writes"))
+       limit_ns = 6.0e6;
+-    if ($test$plusargs("test=ring"))
++    if ($test$plusargs("test=ring") || $test$plusargs("test=resets"))
+       limit_ns = 8.0e6;
+     #(limit_ns);
+     fail($sformatf("watchdog after %.0f ns", limit_ns));
 diff --git a/tests/unit/caches/cache_tb.sv b/tests/unit/caches/cache_tb.sv
 index 3a25036..1888cdd 100644
 --- a/tests/unit/caches/cache_tb.sv
