@@ -285,9 +285,9 @@ Release 1.4 specification finding
 ---------------------------------
 
 The finding below is a fault of the specification that release 1.4 was built to. Release
-1.5 fixes it by a change of metal and vias alone on release 1.4's layout (Barometer-OST
-specification, Results). Bench runs named here are those of the patched bench, and the
-unit bench is the scheduler's.
+1.5 fixes it in the patched sources, which are laid out anew (Barometer-OST
+specification, Results and Release 1.5). Bench runs named here are those of the patched
+bench, and the unit bench is the scheduler's.
 
 .. list-table::
    :header-rows: 1
@@ -315,4 +315,74 @@ unit bench is the scheduler's.
        * unit bench: passes of 600,000 and 600,001 counted cycles, the saturated count,
          production start, default table fill, core reset
        * ``tests/model/test_pass_timer.py``
-       * run 41: the ECO layout, whose equiv, rtl and gatesim pass against the patched RTL
+       * run 42: the release 1.5 layout, whose equiv, rtl and gatesim pass against the
+         patched RTL
+
+Release 1.4 reset-crossing findings
+-----------------------------------
+
+In each finding below one domain's reset clears a flop asynchronously, and logic that the
+reset does not clear at the same moment reads it. Release 1.5 repairs them in the patched
+sources (Barometer-OST specification, Configuration ring and Core reset alone). Bench runs
+named here are those of the patched bench, and each of their sweeps fails on the RTL
+without the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Item
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A ring reset 0.9 to 1.5 ``ring_clk`` periods after a frame's copy edge clears the
+       update's command flag after the core domain has begun to take the update. The core
+       applies the frame's settings and drops its fault clear, production start or table
+       command.
+     - serious
+     - The command flag has no reset and is loaded with the transfer register, so the core
+       takes the settings and the commands of one frame together.
+     - * ``+test=resets``: ring reset swept over 118 ns after the copy edge, 32 steps,
+         whole frame or nothing
+   * - X2
+     - The same flag reaches the enables of ``table_request`` and the 44 table command
+       flops without a register. A ring reset in the last few hundred ps before the take
+       edge can write a wrong entry or macro with mixed data.
+     - serious
+     - As X1: no flop that the core reads at the take edge has the ring reset.
+     - * the structure of the repair: the take logic reads only the synchronizer and
+         flops without reset
+       * gate-level sweep of the reset fall before the take edge (run 42)
+   * - X3
+     - A core reset clears the result handshake, so the snapshot without reset reloads the
+       core's reset values while the ring side may still copy it. A frame then reads S0,
+       S2 and S3 as 0 beside results valid.
+     - serious
+     - The handshake runs on the ring reset in both domains. The core side offers a
+       snapshot one cycle after loading it, only while the core has its configuration,
+       and S1 bit 5 reads a valid flag that a core reset clears.
+     - * ``+test=resets``: core reset swept over 159 ns before a capture edge, 96 steps,
+         fields hold their values from before the reset
+   * - X4
+     - After a ring reset S1 bit 5 reads 1 at once beside zeroed fields, and the core side,
+       held idle by the ring reset, then sends the snapshot it took when the reset began.
+     - moderate
+     - The valid flag resets with the ring, and the ring reset also resets the core side
+       of the handshake, so the first snapshot after the release is new.
+     - * ``+test=ring``: frames begun 1 to 14 edges after the release, 84 steps
+       * ``+test=resets``: frames begun 4 to 8 edges after a ring reset held over two
+         pass ends
+   * - X5
+     - The caches' bus request and fill flag clear asynchronously with the core reset
+       while the AHB master's address stage, whose reset waits for a quiet bus, may be
+       loading a transfer from them. A torn address phase can write stale data or read at
+       an address that nobody asked for.
+     - serious
+     - The request and the flag take no reset. One flop samples the master's reset latch,
+       and from the next edge the master starts no transfer and the caches clear their
+       requests.
+     - * ``+test=resets``: the bench's check that no address phase starts late in reset
+       * gate-level sweep of the reset fall before the start edge (run 42)
+

@@ -109,7 +109,7 @@ index e8b1cd7..9821453 100644
      .ring_in(ring_in),
      .ring_out(ring_out),
 diff --git a/rtl/cache_pipeline.sv b/rtl/cache_pipeline.sv
-index 20b8bcb..7ebc4fe 100644
+index 20b8bcb..53a17a0 100644
 --- a/rtl/cache_pipeline.sv
 +++ b/rtl/cache_pipeline.sv
 @@ -42,6 +42,7 @@ module cache_pipeline #(
@@ -120,7 +120,7 @@ index 20b8bcb..7ebc4fe 100644
    output logic             bus_request,
    output logic             bus_write,
    output logic [31:0]      bus_address,
-@@ -286,19 +287,28 @@ module cache_pipeline #(
+@@ -286,19 +287,30 @@ module cache_pipeline #(
    // Keep the lookup result
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -140,9 +140,11 @@ index 20b8bcb..7ebc4fe 100644
 +  // Keep the bus request fields
 +  // The bus master reads the request and its fill flag in the cycle in which
 +  // rst_n may fall, and its address stage is not reset then. These two flops
-+  // therefore never change asynchronously: the request is cleared at the edge
-+  // after the master has stopped taking requests, and the flag needs no reset
-+  // because it is read only with the request.
++  // therefore never change asynchronously. The request is cleared once the
++  // master has stopped taking requests, while the reset holds the cache in
++  // its invalidation, so that a request made after the release waits for the
++  // master instead. The flag needs no reset because it is read only with the
++  // request.
 +  always_ff @(posedge clk) begin
 +    if (lookup) begin
 +      pending_cacheable <= stage2_cacheable;
@@ -150,7 +152,7 @@ index 20b8bcb..7ebc4fe 100644
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (bus_clear && state != STATE_BUS) begin
++    if (bus_clear && state == STATE_INVALIDATE) begin
        bus_request <= 1'b0;
      end else if (state == STATE_RUN) begin
        bus_request <= slow;
