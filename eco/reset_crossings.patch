@@ -353,7 +353,7 @@ index a03eebe..b2c41d1 100644
      .bus_write        (unused_bus_write),
      .bus_address      (bus_address),
 diff --git a/tb/barometer_tb.sv b/tb/barometer_tb.sv
-index a3d30a5..31b35f3 100644
+index a3d30a5..1b573e8 100644
 --- a/tb/barometer_tb.sv
 +++ b/tb/barometer_tb.sv
 @@ -19,6 +19,7 @@ module barometer_tb;
@@ -364,7 +364,20 @@ index a3d30a5..31b35f3 100644
  
    // Run options
    string test_name = "workload";
-@@ -1114,6 +1115,16 @@ module barometer_tb;
+@@ -1015,8 +1016,11 @@ module barometer_tb;
+   end
+ 
+   // Close a burst cut by reset
++  // Keep a burst open whose second address phase is held in a wait state, because that
++  // beat has been issued and must complete.
+   always @(negedge rst_n)
+-    burst_open = 1'b0;
++    if (!(stalled_valid && stalled_trans == HTRANS_SEQ))
++      burst_open = 1'b0;
+ 
+   // Ring frames
+   bit [FRAME_BITS-1:0] ring_received;
+@@ -1114,6 +1118,16 @@ module barometer_tb;
      return ring_result_status[66:62];
    endfunction
  
@@ -381,14 +394,108 @@ index a3d30a5..31b35f3 100644
    function automatic bit [13:0] configuration_bits();
      return {configuration_dcache_base, configuration_dcache_enable, configuration_icache_base,
              configuration_icache_enable};
-@@ -1842,6 +1853,219 @@ module barometer_tb;
+@@ -1842,6 +1856,313 @@ module barometer_tb;
      configuration_stable = 1'b1;
      load_miss(1'b1, probe);
      load_hit(1'b1, probe);
 +
++    core_reset_with_stalled_bus();
 +    ring_reset_after_frame();
 +    core_reset_before_capture();
 +    long_ring_reset_frames();
++  endtask
++
++  // Core reset with the bus stalled
++  // A data refill stalls in its first beat, and its second address phase holds the bus
++  // while a fetch miss waits and rst_n pulses. The waiting fetch must never reach the bus.
++  // The master resets only when the stall ends, which the short stall does while the
++  // caches invalidate, and the long one only after the first load on ready has waited.
++  task automatic core_reset_with_stalled_bus();
++    localparam int SHORT_STALL = 120;
++    localparam int LONG_STALL = 1600;
++    bit [31:2] refill;
++    bit [31:2] waiting;
++    bit [31:2] first_load;
++    int unsigned stall;
++    int unsigned reads [2];
++    int unsigned refills [2];
++    int unsigned writes;
++    int unsigned accepted;
++    int unsigned cycles;
++    int unsigned left;
++
++    for (int pass = 0; pass < 2; pass++) begin
++      stall = pass == 0 ? SHORT_STALL : LONG_STALL;
++      refill = line_address(6'd0, 15'h0250, 8'(60 + pass), 1'b0);
++      waiting = line_address(6'd0, 15'h0050, 8'(60 + pass), 1'b0);
++      first_load = line_address(6'd0, 15'h0251, 8'(62 + pass), 1'b1);
++      note($sformatf("core reset with the bus stalled for %0d cycles", stall));
++
++      // Stall a refill's first beat
++      ahb_stall_word = refill;
++      ahb_stall_word_cycles = stall;
++      data_directed.push_back('{1'b0, refill, 4'hF, 32'h0, 1'b0, 0, 0.0});
++      for (cycles = 0; cycles < 100 && ahb_stall_word_cycles != 0; cycles++)
++        @(negedge clk);
++      check(ahb_stall_word_cycles == 0, "the refill to be stalled never reached the bus");
++
++      // Queue a fetch behind it
++      reads = bus_reads;
++      refills = bus_refills;
++      writes = bus_writes_completed;
++      accepted = fetch_accepted;
++      fetch_directed.push_back('{1'b0, waiting, 4'hF, 32'h0, 1'b0, 0, 0.0});
++      for (cycles = 0; cycles < 100 && fetch_accepted == accepted; cycles++)
++        @(negedge clk);
++      wait_cycles(6);
++      check(fetch_accepted == accepted + 1 && core_if_ready === 1'b0
++            && bus_reads[0] == reads[0] && ahb_htrans === HTRANS_SEQ
++            && phase_active && phase_address[31:2] == refill,
++            "the fetch miss is not waiting behind the stalled refill");
++
++      // Pulse rst_n in the stall
++      configuration_stable = 1'b0;
++      #1;
++      rst_n = 1'b0;
++      wait_cycles(4);
++      #1;
++      rst_n = 1'b1;
++
++      // Load when ready returns
++      accepted = data_accepted;
++      data_directed.push_back('{1'b0, first_load, 4'hF, 32'h0, 1'b0, 0, 0.0});
++      for (cycles = 0; cycles < 3000 && data_accepted == accepted; cycles++)
++        @(negedge clk);
++      check(data_accepted == accepted + 1, "data port not ready after the core reset");
++      left = phase_active && phase_address[31:2] == refill ? phase_wait : 0;
++      note($sformatf("load accepted %0d cycles after the release, %0d wait states of the stall left",
++                     cycles, left));
++      if (pass == 0)
++        check(left == 0, "the short stall outlasted the invalidation");
++      else
++        check(left > 100, "the long stall ended before the load miss had to wait for it");
++
++      // Wait for the load
++      for (cycles = 0; cycles < stall + 500 && !ports_idle(); cycles++)
++        @(negedge clk);
++      if (!ports_idle())
++        fail($sformatf("load miss 0x%08h after a core reset with the bus stalled did not complete",
++                       {first_load, 2'b00}));
++
++      // Check the transfers
++      check(bus_reads[0] == reads[0],
++            $sformatf("%0d fetch reads after a core reset with the fetch of 0x%08h waiting, expected none",
++                      bus_reads[0] - reads[0], {waiting, 2'b00}));
++      check(bus_reads[1] == reads[1] + 1 && bus_refills[1] == refills[1] + 1
++            && bus_writes_completed == writes,
++            $sformatf("%0d data reads, %0d refills and %0d writes after a core reset with the bus stalled, expected one refill",
++                      bus_reads[1] - reads[1], bus_refills[1] - refills[1],
++                      bus_writes_completed - writes));
++      wait_ready(3000);
++      configuration_stable = 1'b1;
++      load_hit(1'b1, first_load);
++      load_miss(1'b0, waiting);
++    end
 +  endtask
 +
 +  // Ring reset just after a frame
@@ -601,7 +708,7 @@ index a3d30a5..31b35f3 100644
    endtask
  
    // Bus errors
-@@ -2011,6 +2235,76 @@ module barometer_tb;
+@@ -2011,6 +2332,76 @@ module barometer_tb;
      end
    endtask
  
@@ -678,7 +785,7 @@ index a3d30a5..31b35f3 100644
    // Pass time-out of the first pass of the ring run
    // From the ports the count start is known only to within the delivery of the
    // enable frame, whose update crosses into the core domain through two-flop
-@@ -2041,6 +2335,10 @@ module barometer_tb;
+@@ -2041,6 +2432,10 @@ module barometer_tb;
      note($sformatf("pass time-out: count started on edge %0d, %0d edges after ring_sel fell, core_fault due on edge %0d",
                     start_edge, delivery, timeout_edge));
  
@@ -689,7 +796,7 @@ index a3d30a5..31b35f3 100644
      // Keep fetching until the time-out
      while (port_cycle < timeout_edge + 100) begin
        @(negedge clk);
-@@ -2529,7 +2827,7 @@ module barometer_tb;
+@@ -2529,7 +2924,7 @@ module barometer_tb;
      limit_ns = 2.0e6;
      if ($test$plusargs("test=workload") || $test$plusargs("test=writes"))
        limit_ns = 6.0e6;

@@ -10,6 +10,9 @@ SIM_DIR = $(BUILD_DIR)/sim
 REPORTS = $(BUILD_DIR)/reports
 BACKEND = FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(REPORTS) BUILD_DIR=$(BUILD_DIR)
 
+# A design's own routing settings, read by every routing step
+ROUTE_SETTINGS ?=
+
 # Worst setup slack at global route that still goes on to detailed routing
 GLOBAL_WNS_LIMIT ?= -0.3
 
@@ -33,20 +36,20 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts.odb $(call source,flow/rc.tcl flow/
 	$(STAGE_LOG) $(BACKEND) MODE=shift INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_2_shift.log
 
 # Route globally and judge the run
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call source,flow/rc.tcl flow/route.tcl)
-	$(STAGE_LOG) $(BACKEND) STEP=global GLOBAL_WNS_LIMIT=$(GLOBAL_WNS_LIMIT) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_grt.log
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call source,flow/rc.tcl flow/route.tcl $(ROUTE_SETTINGS))
+	$(STAGE_LOG) $(BACKEND) ROUTE_SETTINGS=$(ROUTE_SETTINGS) STEP=global GLOBAL_WNS_LIMIT=$(GLOBAL_WNS_LIMIT) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_grt.log
 
 # Repair shift hold on global routes
-$(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/5_1_grt.odb $(call source,flow/rc.tcl flow/route.tcl)
-	$(STAGE_LOG) $(BACKEND) STEP=shift INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_shift.log
+$(BUILD_DIR)/5_2_shift.odb: $(BUILD_DIR)/5_1_grt.odb $(call source,flow/rc.tcl flow/route.tcl $(ROUTE_SETTINGS))
+	$(STAGE_LOG) $(BACKEND) ROUTE_SETTINGS=$(ROUTE_SETTINGS) STEP=shift INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_shift.log
 
 # Place the decap cells ahead of detailed routing
 $(BUILD_DIR)/5_3_decap.odb: $(BUILD_DIR)/5_2_shift.odb $(call source,flow/decap.tcl flow/decap_cells.tcl)
 	$(STAGE_LOG) INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) $(OPENROAD) flow/decap.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_decap.log
 
 # Route in detail
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_decap.odb $(call source,flow/rc.tcl flow/route.tcl flow/patch.tcl)
-	$(STAGE_LOG) $(BACKEND) STEP=detailed INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_route.log
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_decap.odb $(call source,flow/rc.tcl flow/route.tcl flow/patch.tcl $(ROUTE_SETTINGS))
+	$(STAGE_LOG) $(BACKEND) ROUTE_SETTINGS=$(ROUTE_SETTINGS) STEP=detailed INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_route.log
 
 # Extract the routed layout as sign-off does
 # The timing ECO reads these parasitics, since the flow's own extraction

@@ -35,6 +35,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Apply the design's own routing settings
+if {[info exists ::env(ROUTE_SETTINGS)] && $::env(ROUTE_SETTINGS) ne ""} {
+  source $::env(ROUTE_SETTINGS)
+}
+
 if {$step eq "global"} {
   # Route globally
   global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
