@@ -61,6 +61,11 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental
 
+  # Run the design's own steps after legalizing the repair
+  if {[llength [info procs after_global_repair]]} {
+    after_global_repair
+  }
+
   # Protect gates on long nets
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   global_route -start_incremental
