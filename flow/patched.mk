@@ -5,7 +5,7 @@ PATCHED_SOURCES = $(PATCHED_DIR)/src
 PATCHED_BUILD = $(PATCHED_DIR)/barometer
 PATCHED_CONFIG = signoff/barometer_1v5.toml
 PATCHES = eco/pass_timeout.patch eco/reset_crossings.patch
-PATCHED_FROZEN = $(wildcard rtl/*.sv tb/*.sv model/*.py tests/model/*.py tests/cases/slice_signatures.hex tests/unit/test_core/* tests/unit/infra/* tests/unit/caches/*)
+PATCHED_FROZEN = $(wildcard rtl/*.sv tb/*.sv model/*.py tests/model/*.py tests/cases/slice_signatures.hex $(foreach unit,test_core infra caches,tests/unit/$(unit)/Makefile tests/unit/$(unit)/*.sv tests/unit/$(unit)/*.vlt))
 PATCHED_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PATCHED_DIR)/design.json
 
 # The final-layout targets run on the patched build folder with its own
