@@ -354,7 +354,7 @@ without the repair.
      - As X1: no flop that the core reads at the take edge has the ring reset.
      - * the structure of the repair: the take logic reads only the synchronizer and
          flops without reset
-       * gate-level sweep of the reset fall before the take edge (run 42)
+       * no delayed netlist run shows it (run 42)
    * - X3
      - A core reset clears the result handshake, so the snapshot without reset reloads the
        core's reset values while the ring side may still copy it. A frame then reads S0,
@@ -384,5 +384,6 @@ without the repair.
        and from the next edge the master starts no transfer and the caches clear their
        requests.
      - * ``+test=resets``: the bench's check that no address phase starts late in reset
-       * gate-level sweep of the reset fall before the start edge (run 42)
+       * ``+test=resets``: core reset with a stalled bus, 120 and 1,600 wait states
+       * no delayed netlist run shows the torn phase gone (run 42)
 

@@ -14,6 +14,12 @@ timing views are characterized on the platform's standard-cell Liberty (revision
 which the sign-off command reads. Figures below that were not measured again on release
 1.4 name the run that made them. Earlier releases' views stay in their commits.
 
+Release 1.5 (the patched sources, Barometer-OST releases) keeps the pins, outline and
+power grid of release 1.4, and its placement, clock trees and routes are its own.
+Its LEF and timing views are in ``views/barometer_1v5/``, and ``make patched-layout``
+writes all of its views into ``build/barometer_1v5/barometer/views/``. Figures in these
+notes are release 1.4's unless they say otherwise.
+
 Spare cells and decoupling cells
 --------------------------------
 

@@ -50,19 +50,18 @@ clone, so the clean clones of releases 1.0 to 1.3 passed one check fewer.
 Release 1.5, in progress
 ------------------------
 
-Release 1.5 is to add the pass time-out of ``core_fault`` (Barometer-OST specification,
-Results) to release 1.4's layout by a change of metal and vias alone, as the ECO
-``pass_timeout`` with its own sign-off configuration ``signoff/pass_timeout.toml``. It has
-no release commit yet, and release 1.4 stays the handed-off layout.
+Release 1.5 is the frozen sources with two patches, ``eco/pass_timeout.patch`` and
+``eco/reset_crossings.patch``, laid out anew by the same flow in ``build/barometer_1v5``
+(``make patched-layout``) and judged by ``signoff/barometer_1v5.toml`` (Barometer-OST
+specification, Release 1.5). It adds the pass time-out of ``core_fault`` and repairs the
+reset crossings X1 to X5 of the design review. Release 1.4 stays the handed-off layout
+until release 1.5 has its release run and its run from an empty clone.
 
-The patched bench, model and unit bench pass on the patched RTL, with coverage of 99.5% of
-lines and 98.8% of branches and mutants at 26 of 30 and 19 of 20, and CI runs them on every
-landing (``make eco-ci``). The ECO layout keeps every cell where it was and changes nine
-metal and via masks (run 41). Release 1.4's synthesis had merged registers that the
-time-out makes different, and three spare flops and spare gates take them apart. The
-fourth attempt passed equivalence, the RTL comparison, gate simulation, timing, DRC and
-LVS, and missed only its own goal of no removed cell: a tie cell whose net the stage
-removed counts as removed (``signoff/pending``). No slack moved by more than 2 ps.
+Run 42 made the layout at commit 4f35059 and judged it with ``--record``: **SIGNOFF PASS barometer_1v5: 30 passed; not applicable: frozen, levels, faults, record**.
+The own checks pass but ``check-spares`` (one buffer added by the routing repair lies
+228.2 um from the nearest spare cluster, against 150 um). The time-out was first made as
+a change of metal alone on release 1.4 (run 41), which the reset repair's new flops
+ruled out.
 
 Release 1.4
 -----------

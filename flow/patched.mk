@@ -87,7 +87,7 @@ patched-replay-compare: patched-layout
 	$(PATCHED_MAKE) replay-compare REPLAY_DIR=$(PATCHED_DIR)/replay REPLAY_RTL="$$($(PATCHED_FILES))" REPLAY_BENCH=$(PATCHED_SOURCES)/tb/barometer_tb.sv
 
 patched-picture: patched-layout
-	$(OPENROAD_PYTHON) flow/picture.py $(PATCHED_BUILD)/final.odb runs/barometer_1v5.png
+	$(OPENROAD_PYTHON) flow/picture.py $(PATCHED_BUILD)/final.odb runs/barometer_1v5.png 3
 
 # Sign off the patched layout, then run its own checks and the production test
 patched-checks: patched-layout

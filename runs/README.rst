@@ -184,4 +184,8 @@ run  what ran                         result
 41   pass time-out ECO, attempt 3     equiv, rtl, gatesim fail on one merged read gate; 25 pass
 41   pass time-out ECO, attempt 4     29 passed, equiv/rtl/gatesim pass; goals: 1 cell removed
 41   masks against release 1.4        9 metal and via masks, no base layer
+42   release 1.5, attempt 2           GRT-0116: one gcell one Metal4 track short
+42   release 1.5, attempt 3           global route setup -1.290 ns after legalizing
+42   release 1.5, attempt 4, record   SIGNOFF PASS, 30 passed; setup +0.127 ns; spares 228 um
+42   release 1.4 rebuilt              LEF and six Liberty views equal the committed
 ===  ===============================  ==================================================
