@@ -57,7 +57,10 @@ specification, Release 1.5). It adds the pass time-out of ``core_fault`` and rep
 reset crossings X1 to X5 of the design review. Release 1.4 stays the handed-off layout
 until release 1.5 has its release run and its run from an empty clone.
 
-Run 42 made the layout at commit 4f35059 and judged it with ``--record``: **SIGNOFF PASS barometer_1v5: 30 passed; not applicable: frozen, levels, faults, record**.
+Run 42 made the layout with the flow of commit 4f35059. Judged with ``--record`` it gave
+SIGNOFF PASS with 30 passed, and the release run (``--release``) then gave **SIGNOFF PASS
+barometer_1v5: 31 passed; not applicable: frozen, levels, faults**. ``make signoff`` from
+an empty clone has not run yet.
 The own checks pass but ``check-spares`` (one buffer added by the routing repair lies
 228.2 um from the nearest spare cluster, against 150 um). The time-out was first made as
 a change of metal alone on release 1.4 (run 41), which the reset repair's new flops

@@ -104,11 +104,16 @@ hold share (0.44%), scan (37.3% largest group, chains of 877 and 876 flops), shi
 markers) pass. ``check-spares`` fails: ``wire32076``, a ``buf_8`` that the routing repair
 placed at (112.1, 814.6) um, lies 228.2 um from the nearest of the 71 clusters, against
 150 um. The spare stage places clusters from the placed cells, before routing adds
-buffers. It stands in ``signoff/pending``. The production March passed its fault-free
-run and reported 12 of 12 injected faults; its slow and fast SDF runs had not finished
-when this record was written.
+buffers. It stands in ``signoff/pending``. ``make patched-production-march`` passed its
+fault-free run, reported 12 of 12 injected faults, and passed the slow and fast SDF runs
+(0 SDF messages).
 
-Not run on release 1.5: the ``--release`` run, the port-log replay, the trial top,
+The release run, ``signoff run signoff/barometer_1v5.toml --release -j 10``, then gave::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS barometer_1v5: 31 passed; not applicable: frozen, levels, faults
+
+Not run on release 1.5: the port-log replay, the trial top,
 power and IR at the slow and fast corners, and ``make signoff`` from an empty clone.
 No delayed netlist run shows the repairs of findings X2 and X5; a gate-level sweep bench
 for them was begun and is not part of this run. CI (``.ci/run``) passed in a fresh clone

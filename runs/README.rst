@@ -187,5 +187,7 @@ run  what ran                         result
 42   release 1.5, attempt 2           GRT-0116: one gcell one Metal4 track short
 42   release 1.5, attempt 3           global route setup -1.290 ns after legalizing
 42   release 1.5, attempt 4, record   SIGNOFF PASS, 30 passed; setup +0.127 ns; spares 228 um
+42   release 1.5, --release           SIGNOFF PASS, 31 passed
+42   own checks, production March     all pass but spares (228.2 um); 12 of 12; SDF pass
 42   release 1.4 rebuilt              LEF and six Liberty views equal the committed
 ===  ===============================  ==================================================

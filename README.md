@@ -34,11 +34,12 @@ out anew with the same flow (`make patched-layout`, `signoff/barometer_1v5.toml`
   snapshot, and a core reset could tear an AHB address phase (design review X1 to X5).
 
 Its bench, model, unit benches, coverage and mutants pass, and CI runs them.
-Run 42 laid the patched copy out and gave **SIGNOFF PASS barometer_1v5: 30 passed; not
-applicable: frozen, levels, faults, record** (record written by that run). Every own check
-passes but `check-spares` (one cell 228.2 um from a spare cluster, listed in
-`signoff/pending`). **Release 1.5 is not yet released**: its `--release` run, the SDF runs
-of its production March and an empty-clone `make signoff` are still to run.
+Run 42 laid the patched copy out (flow of commit 4f35059) and its release run gave
+**SIGNOFF PASS barometer_1v5: 31 passed; not applicable: frozen, levels, faults**. Every
+own check and the production March pass but `check-spares` (one cell 228.2 um from a
+spare cluster, in `signoff/pending`). **Open: `make signoff` from an empty clone of this
+commit has not run**, so release 1.5 is signed off once, and release 1.4 stays the layout
+handed off until that run passes.
 
 The metal-only time-out ECO on release 1.4 (run 41, SIGNOFF FAIL on one goal) is not
 the release: the reset repair needs new flops, which spare cells do not serve. Its
@@ -82,7 +83,7 @@ whose fast view is at -55 C where the corner is at -40 C.
 | strict reading of the kit's antenna deck | no gate over 200 | 0 markers | 42, `make antenna-strict` |
 | diode stage within its scope | no cell moved | pass | 42, `make check-eco-scope` |
 | spare cells, every standard cell within | 150 um of a cluster | **228.2 um** (`wire32076`, a routing-repair buffer at the west edge), 71 clusters, 1,065 cells | 42, `make check-spares` |
-| production March C- on the final netlist, 13 memories | pass, each injected fault reported | fault-free pass, 12 of 12 faults; slow and fast SDF runs not finished | 42, `make patched-production-march` |
+| production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 42, `make patched-production-march` |
 | abstract routed in a trial top | no violation or open | 1.4: 0 violations, 533 of 533 pins; not run on 1.5 | 38 |
 | static IR and power at the slow and fast corners | 1.6% | 1.4: 0.475% func, 0.974% shift (slow); not run on 1.5 | 38 |
 | port logs of the RTL and both netlists | equal | 1.4: equal, 198,261 lines; not run on 1.5 | 38 |
@@ -90,8 +91,7 @@ whose fast view is at -55 C where the corner is at -40 C.
 
 ## Open weaknesses
 
-- Release 1.5 has no `--release` run and no `make signoff` from an empty clone of its
-  commit yet. Its trial top, power and IR at the slow and fast corners, and the port-log
+- Release 1.5 has no `make signoff` from an empty clone of its commit yet. Its trial top, power and IR at the slow and fast corners, and the port-log
   replay were not run on its layout.
 - `make check-spares` fails on release 1.5 (in `signoff/pending`): the spare stage places
   its clusters from the placed cells, and a buffer that the routing repair added at the
