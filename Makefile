@@ -88,6 +88,7 @@ include flow/metal_eco.mk
 include flow/patched.mk
 include tests/gate/replay.mk
 include flow/production.mk
+include flow/reset_edge.mk
 
 clean:
 	rm -rf build/barometer build/signoff

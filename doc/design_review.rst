@@ -354,7 +354,8 @@ without the repair.
      - As X1: no flop that the core reads at the take edge has the ring reset.
      - * the structure of the repair: the take logic reads only the synchronizer and
          flops without reset
-       * no delayed netlist run shows it (run 42)
+       * ``make reset-edge-slow`` and ``-fast``, ring part: torn table commands on
+         release 1.4, none on release 1.5 (run 42)
    * - X3
      - A core reset clears the result handshake, so the snapshot without reset reloads the
        core's reset values while the ring side may still copy it. A frame then reads S0,
@@ -385,5 +386,6 @@ without the repair.
        requests.
      - * ``+test=resets``: the bench's check that no address phase starts late in reset
        * ``+test=resets``: core reset with a stalled bus, 120 and 1,600 wait states
-       * no delayed netlist run shows the torn phase gone (run 42)
+       * ``make reset-edge-slow`` and ``-fast``, store and refill parts: torn address
+         phases on release 1.4, none on release 1.5 (run 42)
 

@@ -115,8 +115,48 @@ The release run, ``signoff run signoff/barometer_1v5.toml --release -j 10``, the
 
 Not run on release 1.5: the port-log replay, the trial top,
 power and IR at the slow and fast corners, and ``make signoff`` from an empty clone.
-No delayed netlist run shows the repairs of findings X2 and X5; a gate-level sweep bench
-for them was begun and is not part of this run. CI (``.ci/run``) passed in a fresh clone
+CI (``.ci/run``) passed in a fresh clone
 with an empty ``HOME`` at commit f57255d in about 25 minutes, including the patched
 copy's bench, coverage, mutants (26 of 30, 19 of 20), unit benches, placement and early
 constraint checks.
+
+Reset edges on the final netlists
+---------------------------------
+
+Findings X2 and X5 need a reset that falls in the last few hundred ps before an edge, which
+zero-delay simulation cannot show. ``tests/gate/reset_edge_tb.sv`` (``make
+reset-edge-slow``, ``reset-edge-fast`` and ``reset-edge-zero``, with the parts ``store``,
+``refill`` and ``ring``, on any ``BUILD_DIR``) runs the final netlist in Icarus with the
+production March's SDF cell delays. It bisects to 2 ps where the outcome changes and
+sweeps the fall of ``rst_n`` around the edge at which the master starts a byte store or a
+refill, after a transfer that differs in every field, and the fall of ``ring_rst_n``
+around the core's take edge of a table write whose 44 command bits all change. Icarus runs
+no timing checks, so a flop that samples a changing input keeps the old or the new value
+and a torn load shows as such.
+
+=====================  ======================================  ======================================
+part                   release 1.4, slow / fast                release 1.5, slow / fast
+=====================  ======================================  ======================================
+store                  FAIL 106 / 77: 23 / 15 torn phases,     PASS / PASS (62 / 64 points)
+                       the rest unknown ``haddr`` bits
+refill                 FAIL 131 / 112: 23 / 16 torn phases,    PASS / PASS (62 / 64 points, rule
+                                                                        of the interface)
+                       13 carrying the previous ``hwrite``
+ring                   FAIL 35 / 21 torn table commands        PASS / PASS, 39 of 39 writes taken
+=====================  ======================================  ======================================
+
+On release 1.4 the torn phases lie from 1,520 to about 1,200 ps before the edge at the
+slow corner and from 430 to 310 ps at the fast one, for example ``htrans 10 haddr
+Xa962d1b hwrite 0 hsize 000 hburst 000 hprot 0011`` against the refill ``0a962d18``, word,
+INCR, cacheable; 13 torn refills kept ``hwrite`` 1, a byte store to a mixed address. The
+torn table commands carried command 00 with new macro, entry and data, which the
+scheduler ignores, so they were caught on the command flops, not on the table. The
+bench's first rule also failed release 1.5's refill on a second beat that starts on the
+second edge after the fall (30 and 31 points). The interface allows that beat on the
+first two edges, so the rule now follows the interface, and the refill part was run again
+on release 1.5 at both corners. Release 1.4's figures are those of the first rule; its
+torn phases fail under both.
+
+The delays are cell delays only (no wire delays), the flop models have no setup or hold
+window, and metastability is not modelled. Only the data port runs, without wait states
+or ERROR responses, and the ring part covers table writes after a read only.

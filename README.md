@@ -84,6 +84,7 @@ whose fast view is at -55 C where the corner is at -40 C.
 | diode stage within its scope | no cell moved | pass | 42, `make check-eco-scope` |
 | spare cells, every standard cell within | 150 um of a cluster | **228.2 um** (`wire32076`, a routing-repair buffer at the west edge), 71 clusters, 1,065 cells | 42, `make check-spares` |
 | production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 42, `make patched-production-march` |
+| reset falling across a clock edge, final netlist with cell delays, slow and fast | no torn AHB phase or table command | none (store, refill, ring pass); release 1.4 tears both | 42, `make reset-edge-slow` |
 | abstract routed in a trial top | no violation or open | 1.4: 0 violations, 533 of 533 pins; not run on 1.5 | 38 |
 | static IR and power at the slow and fast corners | 1.6% | 1.4: 0.475% func, 0.974% shift (slow); not run on 1.5 | 38 |
 | port logs of the RTL and both netlists | equal | 1.4: equal, 198,261 lines; not run on 1.5 | 38 |
@@ -99,9 +100,9 @@ whose fast view is at -55 C where the corner is at -40 C.
 - The patched layout needs two settings of its own (`flow/route_patched.tcl`): a Metal4
   reserve of 5% over the north pin band, and a second repair after legalizing at global
   route, because the first legalization moved a cell 87 um (run 42).
-- No delayed netlist run shows the repairs of X2 and X5 (a reset falling in the last few
-  hundred ps before an edge). They rest on the structure: the core's take logic and the
-  master's address stage read no flop that the other reset clears (run 42).
+- The reset-edge sweep that shows X2 and X5 (`make reset-edge-slow`, run 42) uses cell
+  delays only, without wire delays, setup and hold windows or metastability, and runs only
+  the data port and table writes.
 - The bench's check that the master drives IDLE in the second cycle of an ERROR response
   would also fail when the other cache's address phase is already on the bus, which the
   interface allows; no bench run makes that case.
@@ -146,7 +147,7 @@ The IHP SG13G2 kit must be installed under `$PDK_ROOT`, and ORFS's platform file
 | `make slew-report`, `make power-corners` | slowest transitions per mode and corner, and power and IR per corner |
 | `make views`, `make views-commit`, `make check-views` | hand-off views in `build/barometer/views/`, copy to `views/`, compare with flat timing |
 | `make check-pg`, `make antenna-strict`, `make check-eco-scope` | own checks of the supply-pin netlist, the strict antenna reading and the diode stage's scope (each with a `-fault` target, as has the abstract check) |
-| `make production-march`, `make replay-compare` | production March on the final netlist, and port logs of RTL and netlists compared |
+| `make production-march`, `make replay-compare`, `make reset-edge-slow` | production March on the final netlist, port logs of RTL and netlists compared, and resets swept across clock edges on the final netlist with delays (also `-fast`, `-zero`) |
 | `make check-spares`, `make metal-eco`, `make metal-eco-signoff` | the spare cells' mix, ties and spacing (with a `-fault` target), and the metal-only ECO trial with its sign-off run |
 | `make trial-top`, `make trial-top-drc` | the abstract routed in a chip-style top, and DRC across its edges |
 | `make patched-sources`, `make patched-ci` | release 1.5's patched copy in `build/barometer_1v5/src`, and its model tests, bench, coverage, mutants and unit benches (CI) |
