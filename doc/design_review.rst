@@ -362,10 +362,14 @@ without the repair.
        S2 and S3 as 0 beside results valid.
      - serious
      - The handshake runs on the ring reset in both domains. The core side offers a
-       snapshot one cycle after loading it, only while the core has its configuration,
-       and S1 bit 5 reads a valid flag that a core reset clears.
+       snapshot one cycle after loading it, only if the core had its configuration at the
+       load edge and still has it at the offer edge, and S1 bit 5 reads a valid flag that
+       a core reset clears.
      - * ``+test=resets``: core reset swept over 159 ns before a capture edge, 96 steps,
          fields hold their values from before the reset
+       * ``+test=resets``: 100 core resets at moving ``clk`` phases, 4 to 44 cycles long,
+         each followed by a frame captured 0 to 24 ring periods after the release; a
+         frame that reads S1 bit 5 as 1 reads the re-sent S0 and test enable
    * - X4
      - After a ring reset S1 bit 5 reads 1 at once beside zeroed fields, and the core side,
        held idle by the ring reset, then sends the snapshot it took when the reset began.

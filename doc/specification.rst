@@ -468,9 +468,11 @@ have no reset, and the core domain takes the settings and the commands of one fr
 together. The result handshake runs on the ring reset in both domains, through a
 synchronizer on ``clk`` for its core side, so a core reset leaves a snapshot that the ring
 side may be copying as it is. The core side loads a snapshot and offers it one cycle
-later, and only while the core domain has its configuration. A snapshot loaded at the edge
-where a core reset asserts is therefore never offered. S1 bit 5 reads a valid flag of the
-ring side, which a ring reset or a core reset clears and the next snapshot sets.
+later, and only if the core domain had its configuration both at the load edge and at the
+offer edge. A snapshot loaded at the edge where a core reset asserts, or at the edge where
+the core domain takes the re-sent configuration, is therefore never offered. S1 bit 5 reads
+a valid flag of the ring side, which a ring reset or a core reset clears and the next
+snapshot sets.
 
 Clocks and modes
 ----------------
@@ -1015,11 +1017,12 @@ out of the tie rules.
 Release 1.5
 ~~~~~~~~~~~
 
-Release 1.5 is the frozen sources with two patches, laid out anew by the same flow. The
-patch ``eco/pass_timeout.patch`` adds the time-out of the Results section, and
+Release 1.5 is the frozen sources with three patches, laid out anew by the same flow. The
+patch ``eco/pass_timeout.patch`` adds the time-out of the Results section,
 ``eco/reset_crossings.patch`` the reset crossings of the configuration ring, the caches
-and the AHB master given under Configuration ring and Core reset alone. ``make
-patched-sources`` applies them in that order, without fuzz, to a copy in
+and the AHB master given under Configuration ring and Core reset alone, and
+``eco/snapshot_offer.patch`` the result snapshot's check at its load edge given under
+Configuration ring. ``make patched-sources`` applies them in that order, without fuzz, to a copy in
 ``build/barometer_1v5/src``, and a patch that no longer applies stops the build. The
 frozen RTL, bench, model and flow stay as they are, and ``make`` still rebuilds release
 1.4.

@@ -360,7 +360,7 @@ rc-compare:
 # Report the slowest data and clock transitions of the final layout in each
 # mode and corner, on the sign-off extraction
 .PHONY: slew-report
-slew-report: $(BUILD_DIR)/final.odb $(foreach corner,$(CORNERS),$(VIEWS)/barometer_$(corner).spef) scripts/worst_slew.tcl
+slew-report: $(BUILD_DIR)/final.odb $(foreach corner,$(CORNERS),$(VIEWS)/barometer_$(corner).spef) scripts/worst_slew.tcl scripts/read_views.tcl
 	$(STAGE_LOG) for mode in $(MODES); do for corner in $(CORNERS); do \
 	  INPUT_DB=$< SPEF=$(VIEWS)/barometer_$$corner.spef MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/worst_slew.tcl 2>&1 | grep "worst_slew\|^Error" || exit 1; \
 	done; done | tee $(REPORTS)/worst_slew.txt

@@ -4,7 +4,7 @@ PATCHED_DIR ?= build/barometer_1v5
 PATCHED_SOURCES = $(PATCHED_DIR)/src
 PATCHED_BUILD = $(PATCHED_DIR)/barometer
 PATCHED_CONFIG = signoff/barometer_1v5.toml
-PATCHES = eco/pass_timeout.patch eco/reset_crossings.patch
+PATCHES = eco/pass_timeout.patch eco/reset_crossings.patch eco/snapshot_offer.patch
 PATCHED_FROZEN = $(wildcard rtl/*.sv tb/*.sv model/*.py tests/model/*.py tests/cases/slice_signatures.hex $(foreach unit,test_core infra caches,tests/unit/$(unit)/Makefile tests/unit/$(unit)/*.sv tests/unit/$(unit)/*.vlt))
 PATCHED_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PATCHED_DIR)/design.json
 
@@ -15,7 +15,7 @@ PATCHED_OWN_CHECKS = check-utilization check-spares check-skew check-holdshare c
 
 .PHONY: patched-sources patched-test patched-bench patched-unit patched-ci patched-place patched-check-floorplan patched-early patched-layout \
   patched-signoff patched-own-checks patched-production-march patched-replay-compare patched-power-corners \
-  patched-views-commit patched-picture patched-checks
+  patched-views-commit patched-picture patched-checks patched-resolution-time
 
 patched-sources: $(PATCHED_DIR)/design.json
 
@@ -23,7 +23,7 @@ patched-sources: $(PATCHED_DIR)/design.json
 # patch runs without fuzz, so a patch that no longer applies stops the build.
 # The old design description goes first, so that sign-off never reads a
 # half-patched copy.
-$(PATCHED_DIR)/design.json: $(call source,$(PATCHES) design.json scripts/eco_design.py $(PATCHED_FROZEN))
+$(PATCHED_DIR)/design.json: $(call source,$(PATCHES) flow/patched.mk design.json scripts/eco_design.py $(PATCHED_FROZEN))
 	rm -rf $(PATCHED_SOURCES) $@ && mkdir -p $(PATCHED_SOURCES)
 	cp --parents $(PATCHED_FROZEN) $(PATCHED_SOURCES)/
 	for file in $(PATCHES); do \
@@ -86,6 +86,16 @@ patched-views-commit: patched-layout
 patched-replay-compare: patched-layout
 	$(PATCHED_MAKE) replay-compare REPLAY_DIR=$(PATCHED_DIR)/replay REPLAY_RTL="$$($(PATCHED_FILES))" REPLAY_BENCH=$(PATCHED_SOURCES)/tb/barometer_tb.sv
 
+# Report the time that the AHB master's one-flop sample of its reset latch
+# (request_block, named bus_clear in the netlist) has to resolve, per corner
+patched-resolution-time: patched-layout
+	for corner in slow typ fast; do \
+	  INPUT_DB=$(PATCHED_BUILD)/final.odb SPEF=$(PATCHED_BUILD)/views/barometer_$$corner.spef CORNER=$$corner \
+	    FLOP='bus_clear$$_DFF_P_' $(OPENROAD) scripts/resolution_time.tcl 2>&1 | grep "resolution_time\|^Error" || exit 1; \
+	done | tee $(PATCHED_BUILD)/reports/resolution_time.txt
+	! grep -q "^Error" $(PATCHED_BUILD)/reports/resolution_time.txt
+	[ $$(grep -c "^resolution_time: func" $(PATCHED_BUILD)/reports/resolution_time.txt) -eq 3 ]
+
 patched-picture: patched-layout
 	$(OPENROAD_PYTHON) flow/picture.py $(PATCHED_BUILD)/final.odb runs/barometer_1v5.png 3
 
@@ -95,4 +105,5 @@ patched-checks: patched-layout
 	$(MAKE) patched-signoff || status=1; \
 	$(MAKE) patched-own-checks || status=1; \
 	$(MAKE) patched-production-march || status=1; \
+	$(MAKE) patched-resolution-time || status=1; \
 	exit $$status
