@@ -50,21 +50,22 @@ clone, so the clean clones of releases 1.0 to 1.3 passed one check fewer.
 Release 1.5, in progress
 ------------------------
 
-Release 1.5 is the frozen sources with two patches, ``eco/pass_timeout.patch`` and
-``eco/reset_crossings.patch``, laid out anew by the same flow in ``build/barometer_1v5``
-(``make patched-layout``) and judged by ``signoff/barometer_1v5.toml`` (Barometer-OST
-specification, Release 1.5). It adds the pass time-out of ``core_fault`` and repairs the
-reset crossings X1 to X5 of the design review. Release 1.4 stays the handed-off layout
-until release 1.5 has its release run and its run from an empty clone.
+Release 1.5 is the frozen sources with three patches, ``eco/pass_timeout.patch``,
+``eco/reset_crossings.patch`` and ``eco/snapshot_offer.patch``, laid out anew by the same
+flow in ``build/barometer_1v5`` (``make patched-layout``) and judged by
+``signoff/barometer_1v5.toml`` (Barometer-OST specification, Release 1.5). It adds the
+pass time-out of ``core_fault``, repairs the reset crossings X1 to X5 of the design review,
+and offers a result snapshot only if the core domain had its configuration at the load
+edge as well as at the offer edge. Release 1.4 stays the handed-off layout.
 
-Run 42 made the layout with the flow of commit 4f35059. Judged with ``--record`` it gave
-SIGNOFF PASS with 30 passed, and the release run (``--release``) then gave **SIGNOFF PASS
-barometer_1v5: 31 passed; not applicable: frozen, levels, faults**. ``make signoff`` from
-an empty clone has not run yet.
-The own checks pass but ``check-spares`` (one buffer added by the routing repair lies
-228.2 um from the nearest spare cluster, against 150 um). The time-out was first made as
-a change of metal alone on release 1.4 (run 41), which the reset repair's new flops
-ruled out.
+Run 42 laid out the copy without the third patch: its release run gave SIGNOFF PASS
+barometer_1v5, 31 passed (commit c544904). Run 43 laid out the copy with all three
+patches (commit 583e6e7), and an empty clone built the same layout byte for byte. The
+sign-off of that build gave SIGNOFF FAIL: func hold at the fast corner misses by 2.4 ps on
+one path from ``core_if_addr[10]`` to a tag macro's address pin, and 11 antenna-diode pins
+exceed the slow corner's transition limit (1.297 against 1.263 ns). Both are open in
+``signoff/pending`` and need an ECO on the routed database. The own checks pass but
+``check-spares`` (228.9 um against 150 um), and the production March passes.
 
 Release 1.4
 -----------

@@ -133,6 +133,8 @@ release runs), 37_clean_release_1v3.rst (``make signoff`` in a clone of release 
 39_metal_eco_trial.rst (the metal-only ECO trial), 40_clean_release_1v4.rst (``make
 signoff`` from an empty clone of release 1.4), 41_pass_timeout_eco.rst (the pass time-out
 as a metal-only ECO on release 1.4, four attempts),
+42_release_1v5.rst (release 1.5 laid out from the patched sources), 43_snapshot_offer.rst
+(release 1.5 laid out again with the snapshot-offer mend, and its empty-clone build),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
@@ -190,4 +192,7 @@ run  what ran                         result
 42   release 1.5, --release           SIGNOFF PASS, 31 passed
 42   own checks, production March     all pass but spares (228.2 um); 12 of 12; SDF pass
 42   release 1.4 rebuilt              LEF and six Liberty views equal the committed
+43   release 1.5 with snapshot mend   layout and views byte-equal in an empty clone
+43   sign-off of the clone's build    SIGNOFF FAIL: hold fast -0.002 ns, 11 slow slews
+43   own checks, production March     all pass but spares (228.9 um); 12 of 12; SDF pass
 ===  ===============================  ==================================================

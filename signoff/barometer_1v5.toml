@@ -90,14 +90,15 @@ names = ["ahb_hburst[1]", "ahb_hburst[2]", "ahb_hmastlock", "ahb_hprot[1]", "ahb
 reason = "the master issues only SINGLE and INCR bursts of at most a word, never locks the bus, and marks every access privileged and not bufferable"
 
 # Resets
-# The bus master latches its own reset request asynchronously and samples it
-# through its own synchronizer, so that a transfer in progress can end first.
+# The bus master latches its own reset request asynchronously. A two-flop
+# synchronizer samples it before the master resets, so that a transfer in
+# progress can end first, and one flop samples it to stop new transfers.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_ahb_master.reset_request"]
 modes = ["func"]
-reason = "latched reset request of the bus master, sampled by its own two-flop synchronizer before it acts"
+reason = "latched reset request of the bus master. A two-flop synchronizer samples it before the master resets. One flop, request_block (bus_clear$_DFF_P_ in the netlist), also samples it and from the next clk edge blocks new address phases and clears the caches' bus requests; it can go metastable when rst_n falls close to a clk edge, and its paths leave it at least 4.57 ns of the 8.333 ns period to resolve before any of its 77 loads samples it (slow corner, run 43). Either resolved value is one that the interface allows, since a fall that close to an edge may miss that edge, and the next edge samples the held latch"
 
 [[crossing]]
 scheme = "reset"
