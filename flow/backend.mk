@@ -136,8 +136,16 @@ $(DIODES)/sinks.txt: $(DIODES)/gates.json $(DIODES)/5_eco5.def $(call source,scr
 $(BUILD_DIR)/5_6_diodes.odb: $(BUILD_DIR)/5_eco5.odb $(DIODES)/sinks.txt $(call source,flow/rc.tcl flow/diodes.tcl flow/patch.tcl)
 	$(STAGE_LOG) INPUT_DB=$< SINKS=$(DIODES)/sinks.txt OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) $(OPENROAD) flow/diodes.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_6_diodes.log
 
+# Resize the cells of a design's own change list, the last timing ECO
+# Without a list the final stage reads the diode stage's database.
+MEND_LIST ?=
+FINAL_INPUT = $(if $(MEND_LIST),5_7_mend,5_6_diodes)
+
+$(BUILD_DIR)/5_7_mend.odb: $(BUILD_DIR)/5_6_diodes.odb $(call source,$(MEND_LIST) flow/rc.tcl flow/mend.tcl flow/patch.tcl)
+	$(STAGE_LOG) INPUT_DB=$< MEND_LIST=$(MEND_LIST) OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) $(OPENROAD) flow/mend.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_7_mend.log
+
 # Write the final database, netlist, parasitics and abstract
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_6_diodes.odb $(call source,flow/rc.tcl flow/finish.tcl $(SDC_FILES))
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_INPUT).odb $(call source,flow/rc.tcl flow/finish.tcl $(SDC_FILES))
 	$(STAGE_LOG) $(BACKEND) STEP=final CORNER=slow INPUT_DB=$< $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef $(BUILD_DIR)/barometer.lef: $(BUILD_DIR)/final.odb ;
@@ -249,16 +257,22 @@ check-pg-fault: $(VIEWS)/barometer_pg.v $(VIEWS)/barometer.v tests/faults/pg_net
 antenna-strict: $(BUILD_DIR)/final.gds flow/antenna_strict.sh scripts/antenna_strict.py
 	$(STAGE_LOG) flow/antenna_strict.sh $< barometer $(REPORTS)/antenna_strict 2>&1 | tee $(BUILD_DIR)/logs/antenna_strict.log
 
-# Hold the diode stage to its scope
-check-eco-scope: $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def scripts/check_eco_scope.py
-	$(STAGE_LOG) python3 scripts/check_eco_scope.py $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def 2>&1 | tee $(BUILD_DIR)/logs/check_eco_scope.log
+# Hold the diode and resize stages to their scope
+check-eco-scope: $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def scripts/check_eco_scope.py $(MEND_LIST)
+	$(STAGE_LOG) python3 scripts/check_eco_scope.py $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def $(if $(MEND_LIST),--resized $(MEND_LIST)) 2>&1 | tee $(BUILD_DIR)/logs/check_eco_scope.log
 
-# Show the scope check failing on a final DEF with one cell moved
-check-eco-scope-fault: $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def scripts/check_eco_scope.py
+# Show the scope check failing on a final DEF with one cell moved, and on a
+# change list that names another master than the layout took
+check-eco-scope-fault: $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def scripts/check_eco_scope.py $(MEND_LIST)
 	mkdir -p $(BUILD_DIR)/faults
 	awk '!done && $$1 == "-" && $$3 ~ /^sg13g2_(buf|inv)_/ {sub(/\( -?[0-9]+ /, "( 1000 "); done = 1} {print}' $(BUILD_DIR)/final.def > $(BUILD_DIR)/faults/moved_cell.def
-	$(STAGE_LOG) ! python3 scripts/check_eco_scope.py $(DIODES)/5_eco5.def $(BUILD_DIR)/faults/moved_cell.def 2>&1 | tee $(BUILD_DIR)/logs/check_eco_scope_fault.log
+	$(STAGE_LOG) ! python3 scripts/check_eco_scope.py $(DIODES)/5_eco5.def $(BUILD_DIR)/faults/moved_cell.def $(if $(MEND_LIST),--resized $(MEND_LIST)) 2>&1 | tee $(BUILD_DIR)/logs/check_eco_scope_fault.log
 	grep -q "FAIL moved or changed cell" $(BUILD_DIR)/logs/check_eco_scope_fault.log
+ifneq ($(MEND_LIST),)
+	sed -E '/^[^#]/ s/[^ ]+$$/sg13g2_buf_16/' $(MEND_LIST) > $(BUILD_DIR)/faults/wrong_resize.txt
+	$(STAGE_LOG) ! python3 scripts/check_eco_scope.py $(DIODES)/5_eco5.def $(BUILD_DIR)/final.def --resized $(BUILD_DIR)/faults/wrong_resize.txt 2>&1 | tee -a $(BUILD_DIR)/logs/check_eco_scope_fault.log
+	grep -q "FAIL resized cell" $(BUILD_DIR)/logs/check_eco_scope_fault.log
+endif
 
 # Show the reading failing on the GDS of release 1.0, from that run's report
 antenna-strict-fault: tests/cases/antenna_strict_release_1v0.lyrdb scripts/antenna_strict.py

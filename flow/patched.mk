@@ -10,7 +10,7 @@ PATCHED_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.
 
 # The final-layout targets run on the patched build folder with its own
 # configuration and RTL
-PATCHED_MAKE = $(MAKE) BUILD_DIR=$(PATCHED_BUILD) CONFIG=$(PATCHED_CONFIG) RTL_FILES="$$($(PATCHED_FILES))" ROUTE_SETTINGS=flow/route_patched.tcl
+PATCHED_MAKE = $(MAKE) BUILD_DIR=$(PATCHED_BUILD) CONFIG=$(PATCHED_CONFIG) RTL_FILES="$$($(PATCHED_FILES))" ROUTE_SETTINGS=flow/route_patched.tcl MEND_LIST=eco/mend_1v5.txt
 PATCHED_OWN_CHECKS = check-utilization check-spares check-skew check-holdshare check-scan check-ir-shift sim-reset sim-scan check-views check-pg check-eco-scope antenna-strict
 
 .PHONY: patched-sources patched-test patched-bench patched-unit patched-ci patched-place patched-check-floorplan patched-early patched-layout \

@@ -1,10 +1,12 @@
 # Scope of a layout ECO
 #
-# usage: check_eco_scope.py BEFORE.def AFTER.def
+# usage: check_eco_scope.py BEFORE.def AFTER.def [--resized LIST]
 # Compares two DEFs of one block and fails if a cell other than a fill cell
 # moved, changed or went, if a net gained or lost a pin other than one of an
 # added cell, or if the pins, supply wiring, rows or tracks changed. Lists the
-# nets whose routes changed.
+# nets whose routes changed. A change list of the resize stage (instance,
+# master before, master after, one a line) lets its cells take the new
+# master and move; any other change of theirs fails.
 
 import argparse
 import re
@@ -53,7 +55,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
     parser.add_argument("after")
+    parser.add_argument("--resized", help="change list of the resize stage")
     args = parser.parse_args()
+
+    resized = {}
+    if args.resized:
+        for line in open(args.resized):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3:
+                log(f"FAIL {args.resized}: not instance, master, new master: {line.strip()}")
+                sys.exit(1)
+            resized[words[0]] = words[1:]
+        if not resized:
+            log(f"FAIL {args.resized} lists no cell")
+            sys.exit(1)
 
     before, before_other = sections(args.before)
     after, after_other = sections(args.after)
@@ -72,6 +89,15 @@ def main():
     removed = sorted(set(before["COMPONENTS"]) - set(after["COMPONENTS"]) - fill)
     changed = sorted(name for name in set(before["COMPONENTS"]) & set(after["COMPONENTS"])
                      if name not in fill and before["COMPONENTS"][name] != after["COMPONENTS"][name])
+    before_masters = {name: COMPONENT.match(text).group(2) for name, text in before["COMPONENTS"].items()}
+    after_masters = {name: COMPONENT.match(text).group(2) for name, text in after["COMPONENTS"].items()}
+    for name, (old, new) in sorted(resized.items()):
+        if before_masters.get(name) != old or after_masters.get(name) != new:
+            failures.append(f"resized cell {name} is {before_masters.get(name)} before and "
+                            f"{after_masters.get(name)} after, the list says {old} to {new}")
+        else:
+            log(f"resized {name} ({old} to {new})")
+    changed = [name for name in changed if name not in resized]
     log(f"cells: {len(before['COMPONENTS'])} before, {len(after['COMPONENTS'])} after, "
         f"{len(added)} added, {len(removed)} removed, {len(changed)} moved or changed, fill aside")
     for name in added:
@@ -85,7 +111,7 @@ def main():
     def pins(text):
         return {pin for pin in PIN.findall(text.split(" + ")[0]) if pin[0] not in added}
 
-    joined = {name for name, text in after["NETS"].items() if any(f"( {cell} " in text for cell in added)}
+    joined = {name for name, text in after["NETS"].items() if any(f"( {cell} " in text for cell in added + list(resized))}
     supplies = {name for name, text in after["NETS"].items() if "+ USE POWER" in text or "+ USE GROUND" in text}
     nets = sorted(set(before["NETS"]) | set(after["NETS"]))
     differ = [name for name in nets if before["NETS"].get(name) != after["NETS"].get(name)]
@@ -96,11 +122,11 @@ def main():
         elif pins(before["NETS"][name]) != pins(after["NETS"][name]):
             failures.append(f"net {name} has other pins")
         elif name in joined and name not in supplies:
-            log(f"rerouted {name}, joined to an added cell")
+            log(f"rerouted {name}, joined to an added or resized cell")
         elif name not in supplies:
             rewritten.append(name)
     log(f"nets: {len(before['NETS'])} before, {len(after['NETS'])} after, {len(differ)} differ, "
-        f"{len(joined - supplies)} joined to added cells, {len(rewritten)} others with changed routes")
+        f"{len(joined - supplies)} joined to added or resized cells, {len(rewritten)} others with changed routes")
     for name in rewritten:
         log(f"route changed: {name}")
 
@@ -116,7 +142,7 @@ def main():
     if failures:
         log(f"FAIL {len(failures)} changes beyond the added cells, their nets, the fill and routes")
         sys.exit(1)
-    log("PASS no cell moved, and no net gained or lost a pin other than those of the added cells")
+    log("PASS no cell moved but the resized ones, and no net gained or lost a pin other than those of the added cells")
 
 
 main()
