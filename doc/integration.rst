@@ -29,7 +29,9 @@ cluster holds a flop, two NAND, two NOR, an AOI, an OAI, a multiplexer, two inve
 buffer and a delay cell, with their inputs tied low through three tie cells of their own.
 The spare flops are held in reset with their clock tied low and are on no scan chain.
 ``flow/metal_eco.tcl`` applies such a fix as a change list, and run 39 tried it. The
-clusters and their rules are in the Barometer-OST specification, Spare cells.
+clusters and their rules are in the Barometer-OST specification, Spare cells. Release 1.5
+holds a 73rd cluster (``spare_72_*``, 1,095 spare cells in all) in the empty rows under
+the west instruction-cache data macro, added after routing (specification, Release 1.5).
 
 657 pF of decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 20,458 cells, 238,528 um2)
 sit in every second row around the worst static drop, mid-core over register file 0 and

@@ -975,7 +975,8 @@ Instance                       Cell                      Count  Use in a fix
 
 C is the cluster number, counted from 0. A cluster takes 157.9 um2 of spare gates and
 21.8 um2 of tie cells. Release 1.4 has 72 clusters, or 1,080 cells of 12,933 um2 (11,365 um2
-of gates and 1,568 um2 of ties), which adds 0.45% to the utilization.
+of gates and 1,568 um2 of ties), which adds 0.45% to the utilization. Release 1.5 has a
+73rd, added after routing (Release 1.5).
 
 Every standard cell lies within 150 um of a cluster centre, measured in a straight line from
 the cell's centre to the mean of the cluster's cell centres. The clusters sit on a 200 um
@@ -1034,6 +1035,20 @@ scripts on release 1.4's routed database (``flow/pass_timeout.mk``,
 ``flow/eco_join.sv``, ``scripts/eco_changes.py``, ``scripts/compare_masks.py``,
 ``eco/pass_timeout.txt`` and ``eco/pass_timeout_split.txt``) stay in the tree outside the
 build, and run at the commit that the README names.
+
+Release 1.5's layout ends with a stage of its own, ``5_7_mend`` (``flow/mend.tcl``), on
+the routed database after the antenna diodes. It reads a change list,
+``eco/mend_1v5.txt``, whose every line names the cell and the master that the layout
+has, so that it stops on any other layout. It resizes two cells: a ``buf_1`` on the
+address path from ``core_if_addr[10]`` to a tag macro becomes a ``dlygate4sd3_1``
+for fast-corner hold, and a ``buf_1`` that drives 900 um of wire and eight antenna
+diodes becomes a ``buf_4`` for the slow corner's transition limit. It also adds a 73rd
+spare cluster, ``spare_72_*``, with the cells, ties and status of the spare stage's, in
+the empty rows under the west instruction-cache data macro, where the routing repair
+put three buffers beyond 150 um of the 72 clusters. Only the resized and added cells
+are legalized and only their nets are routed. ``make check-eco-scope`` holds the diode
+and resize stages to the list, and ``make check-spares`` holds the added cluster to the
+database of this stage. Release 1.4's flow has no such list and no such stage.
 
 
 Decoupling

@@ -20,19 +20,19 @@ barometer_1v5,bench_pass_cycles,205068
 barometer_1v5,bench_power_window_end_ns,56655
 barometer_1v5,bench_power_window_start_ns,56255
 barometer_1v5,bench_word_idle_cycles,14
-barometer_1v5,cell_area_um2,896827
+barometer_1v5,cell_area_um2,900287
 barometer_1v5,core_area_um2,2.894e+06
 barometer_1v5,die_area_um2,2.95936e+06
-barometer_1v5,excepted_endpoints,714
+barometer_1v5,excepted_endpoints,698
 barometer_1v5,exceptions,12
-barometer_1v5,hold_slack_ns,0.048861
+barometer_1v5,hold_slack_ns,0.005675
 barometer_1v5,max_delays_ns,8.333
 barometer_1v5,period_ns,8.333
-barometer_1v5,power_mw,64.0242
-barometer_1v5,setup_slack_ns,0.127495
-barometer_1v5,synth_cells,45949
-barometer_1v5,timed_endpoints,31709
-barometer_1v5,wire_length_um,3.81713e+06
+barometer_1v5,power_mw,64.0941
+barometer_1v5,setup_slack_ns,0.155332
+barometer_1v5,synth_cells,45616
+barometer_1v5,timed_endpoints,31714
+barometer_1v5,wire_length_um,3.80286e+06
 metal_eco,bench_pass_cycles,205068
 metal_eco,bench_power_window_end_ns,56655
 metal_eco,bench_power_window_start_ns,56255

@@ -6,7 +6,8 @@
 # added cell, or if the pins, supply wiring, rows or tracks changed. Lists the
 # nets whose routes changed. A change list of the resize stage (instance,
 # master before, master after, one a line) lets its cells take the new
-# master and move; any other change of theirs fails.
+# master and move; any other change of theirs fails. Its spare lines name
+# the clusters that may be added, with the nets among their own cells.
 
 import argparse
 import re
@@ -15,6 +16,7 @@ import sys
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)")
 PIN = re.compile(r"\( (\S+) (\S+) \)")
 FILL = re.compile(r"sg13g2_fill_\d+$")
+SPARE = re.compile(r"spare_(\d+)_\w+$")
 
 
 def log(text):
@@ -58,18 +60,21 @@ def main():
     parser.add_argument("--resized", help="change list of the resize stage")
     args = parser.parse_args()
 
-    resized = {}
+    resized, clusters = {}, set()
     if args.resized:
         for line in open(args.resized):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
+            if words[0] == "spare" and len(words) == 4:
+                clusters.add(words[1])
+                continue
             if len(words) != 3:
                 log(f"FAIL {args.resized}: not instance, master, new master: {line.strip()}")
                 sys.exit(1)
             resized[words[0]] = words[1:]
-        if not resized:
-            log(f"FAIL {args.resized} lists no cell")
+        if not resized and not clusters:
+            log(f"FAIL {args.resized} lists no change")
             sys.exit(1)
 
     before, before_other = sections(args.before)
@@ -102,6 +107,9 @@ def main():
         f"{len(added)} added, {len(removed)} removed, {len(changed)} moved or changed, fill aside")
     for name in added:
         log(f"added {name} ({masters[name]})")
+        spare = SPARE.match(name)
+        if spare and spare.group(1) not in clusters:
+            failures.append(f"added spare cell {name} of a cluster that the list does not name")
     failures += [f"removed cell {name}" for name in removed] + [f"moved or changed cell {name}" for name in changed]
 
     # Nets
@@ -117,7 +125,9 @@ def main():
     differ = [name for name in nets if before["NETS"].get(name) != after["NETS"].get(name)]
     rewritten = []
     for name in differ:
-        if name not in before["NETS"] or name not in after["NETS"]:
+        if name not in before["NETS"] and not pins(after["NETS"][name]) and name in joined:
+            log(f"new net {name} of added cells")
+        elif name not in before["NETS"] or name not in after["NETS"]:
             failures.append(f"net {name} is in one DEF only")
         elif pins(before["NETS"][name]) != pins(after["NETS"][name]):
             failures.append(f"net {name} has other pins")

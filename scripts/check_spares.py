@@ -338,8 +338,19 @@ def place(inst, units):
     return f"({x / units:.2f}, {y / units:.2f}) um {inst.getOrient()}"
 
 
-def check_start(clusters, start_path, units):
+def check_start(clusters, start_path, units, late_path=None):
     start, strays = spare_clusters(read_block(start_path))
+    # Clusters that a late ECO stage added are held to that stage's database
+    late = {}
+    if late_path:
+        added, late_strays = spare_clusters(read_block(late_path))
+        strays += late_strays
+        late = {number: cells for number, cells in added.items() if number not in start}
+        if not late:
+            fail(f"{late_path} adds no spare cluster to the start database")
+        log(f"late: {sum(len(cells) for cells in late.values())} spares in {len(late)} clusters "
+            f"({', '.join(str(number) for number in sorted(late))}) added by {late_path}")
+        start = {**start, **late}
     for inst in strays:
         fail(f"{inst.getName()} in the start database is a spare_* instance of no cluster kind")
     for inst in (inst for cells in start.values() for inst in in_use(cells)):
@@ -373,7 +384,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--start", help="the database that the spare stage wrote")
+    parser.add_argument("--late", help="the database of a later stage that added clusters")
     args = parser.parse_args()
+    if args.late and not args.start:
+        log("FAIL --late needs --start")
+        sys.exit(1)
 
     block = read_block(args.database)
     units = block.getDbUnitsPerMicron()
@@ -385,7 +400,7 @@ def main():
     check_spacing(block, clusters, units)
     check_status(clusters)
     if args.start:
-        check_start(clusters, args.start, units)
+        check_start(clusters, args.start, units, args.late)
 
     if faults:
         log(f"FAIL {len(faults)} {'miss' if len(faults) == 1 else 'misses'}")
