@@ -6,7 +6,9 @@ fabric. It holds the L1 caches and register files of both cores and tests them w
 cores run. These notes give what the chip must provide around it. The ports and their
 behaviour are specified in the Barometer-OST interface.
 
-The handed-off layout is release 1.4, and the views in ``views/`` are its own. Release 1.4
+The layout to hand off is release 1.5, signed off in run 45 (Barometer-OST releases,
+Release 1.5); its views are in ``views/barometer_1v5/``. The views in ``views/`` are
+release 1.4's, the layout handed off before it. Release 1.4
 rebuilt the layout of release 1.3 (commit 72cd41b) from placement with spare cells and
 decoupling cells (Barometer-OST releases, Release 1.4). Its pins, outline, grid and scan
 chains are release 1.3's, and so is its LEF apart from the pins' antenna figures. Its
@@ -17,8 +19,9 @@ which the sign-off command reads. Figures below that were not measured again on 
 Release 1.5 (the patched sources, Barometer-OST releases) keeps the pins, outline and
 power grid of release 1.4, and its placement, clock trees and routes are its own.
 Its LEF and timing views are in ``views/barometer_1v5/``, and ``make patched-layout``
-writes all of its views into ``build/barometer_1v5/barometer/views/``. Figures in these
-notes are release 1.4's unless they say otherwise.
+writes all of its views, the GDS and the netlists included, into
+``build/barometer_1v5/barometer/views/``. Figures in these notes are release 1.4's unless
+they say otherwise.
 
 Spare cells and decoupling cells
 --------------------------------

@@ -19,6 +19,12 @@ clone, so the clean clones of releases 1.0 to 1.3 passed one check fewer.
      - Release run
      - Clean clone
      - Main change
+   * - 1.5
+     - b1baa57
+     - run 45
+     - see Release 1.5
+     - pass time-out, reset-crossing repair and snapshot check as patches of the frozen
+       sources, laid out anew; a resize stage with a 73rd spare cluster after routing
    * - 1.4
      - 52d1ea3
      - run 38
@@ -47,25 +53,41 @@ clone, so the clean clones of releases 1.0 to 1.3 passed one check fewer.
      - run 24
      - first handed-off layout, routed in run 12
 
-Release 1.5, in progress
-------------------------
+Release 1.5
+-----------
 
-Release 1.5 is the frozen sources with three patches, ``eco/pass_timeout.patch``,
-``eco/reset_crossings.patch`` and ``eco/snapshot_offer.patch``, laid out anew by the same
-flow in ``build/barometer_1v5`` (``make patched-layout``) and judged by
-``signoff/barometer_1v5.toml`` (Barometer-OST specification, Release 1.5). It adds the
-pass time-out of ``core_fault``, repairs the reset crossings X1 to X5 of the design review,
-and offers a result snapshot only if the core domain had its configuration at the load
-edge as well as at the offer edge. Release 1.4 stays the handed-off layout.
+Release 1.5 is built from commit b1baa57: the frozen sources with three patches,
+``eco/pass_timeout.patch``, ``eco/reset_crossings.patch`` and ``eco/snapshot_offer.patch``,
+laid out anew by the same flow in ``build/barometer_1v5`` (``make patched-layout``) and
+judged by ``signoff/barometer_1v5.toml`` (Barometer-OST specification, Release 1.5). It
+adds the pass time-out of ``core_fault``, repairs the reset crossings X1 to X5 of the
+design review, and offers a result snapshot only if the core domain had its configuration
+at the load edge as well as at the offer edge. Its LEF and Liberty views are in
+``views/barometer_1v5/``; its pins, outline and power grid are release 1.4's.
 
-Run 42 laid out the copy without the third patch: its release run gave SIGNOFF PASS
-barometer_1v5, 31 passed (commit c544904). Run 43 laid out the copy with all three
-patches (commit 583e6e7), and an empty clone built the same layout byte for byte. The
-sign-off of that build gave SIGNOFF FAIL: func hold at the fast corner misses by 2.4 ps on
-one path from ``core_if_addr[10]`` to a tag macro's address pin, and 11 antenna-diode pins
-exceed the slow corner's transition limit (1.297 against 1.263 ns). Both are open in
-``signoff/pending`` and need an ECO on the routed database. The own checks pass but
-``check-spares`` (228.9 um against 150 um), and the production March passes.
+Run 42 laid out the copy without the third patch (SIGNOFF PASS, commit c544904). Run 43
+laid it out with all three (commit 583e6e7), and an empty clone built the same layout
+byte for byte; it missed sign-off by 2.4 ps of fast-corner func hold on one path from
+``core_if_addr[10]`` to a tag macro and by 0.034 ns of slow transition on a net with eight
+antenna diodes. The patched flow then gained a last stage, ``5_7_mend``
+(``flow/mend.tcl``, ``eco/mend_1v5.txt``), on the routed database after the diode stage.
+It makes the path's last buffer a delay cell, gives the net a ``buf_4`` driver (run 44),
+and adds a 73rd spare cluster under the west instruction-cache data macro, where three
+routing-repair buffers lay up to 228.9 um from every cluster (run 45).
+
+Sign-off
+~~~~~~~~
+
+The record run and the release run in the working folder (run 45) gave::
+
+   SIGNOFF PASS barometer_1v5: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS barometer_1v5: 31 passed; not applicable: frozen, levels, faults
+
+Func setup is +0.155 ns at the slow corner and func hold +0.006 ns at the fast corner.
+The project's own checks (utilization 51.15%, spares within 142.9 um, skew, hold share,
+scan, shift IR, reset and scan simulations, views, supply-pin netlist, ECO scope, strict
+antenna reading) and the production March passed on the same layout
+(runs/45_release_1v5.rst).
 
 Release 1.4
 -----------

@@ -135,6 +135,8 @@ signoff`` from an empty clone of release 1.4), 41_pass_timeout_eco.rst (the pass
 as a metal-only ECO on release 1.4, four attempts),
 42_release_1v5.rst (release 1.5 laid out from the patched sources), 43_snapshot_offer.rst
 (release 1.5 laid out again with the snapshot-offer mend, and its empty-clone build),
+44_mend_stage.rst (a resize stage on run 43's routed database), 45_release_1v5.rst (the
+stage with a 73rd spare cluster; release 1.5's record and release runs),
 backend_first_pass.rst and backend_check_faults.rst (back-end stages and own checks).
 
 Runs 17 to 26 are analyses, checks and rebuilds of run 12's layout, which none of them
@@ -147,7 +149,9 @@ release 1.2; runs 33 and 34 rebuilt it from the release commit. Run 35 traced re
 the layout from placement as release 1.3, and run 37 rebuilt it in a clone. Run 38
 rebuilt the layout from placement with spare and decap cells as release 1.4, and run 39
 tried a metal-only ECO on a copy of it. Run 40 rebuilt release 1.4 from an empty clone,
-and run 41 made the pass time-out as a metal-only ECO on that layout.
+and run 41 made the pass time-out as a metal-only ECO on that layout. Runs 42 and 43 laid
+out release 1.5's patched sources; runs 44 and 45 added a resize stage to the end of that
+layout's flow, and run 45's layout is release 1.5.
 
 ===  ===============================  ==================================================
 run  what ran                         result
@@ -195,4 +199,7 @@ run  what ran                         result
 43   release 1.5 with snapshot mend   layout and views byte-equal in an empty clone
 43   sign-off of the clone's build    SIGNOFF FAIL: hold fast -0.002 ns, 11 slow slews
 43   own checks, production March     all pass but spares (228.9 um); 12 of 12; SDF pass
+44   resize stage, two cells          SIGNOFF PASS, 30 passed (record); hold fast +0.006 ns
+45   resize stage with spare cluster  record and release: SIGNOFF PASS, 30 and 31 passed
+45   own checks, production March     all pass, spares 142.9 um; 12 of 12; SDF pass
 ===  ===============================  ==================================================

@@ -11,18 +11,19 @@ built in IHP SG13G2 for 120 MHz, with staggered-clock scan in three groups.
 
 ![Routed layout](runs/barometer_1v5.png)
 
-The routed layout of release 1.5 (run 43, `flow/picture.py`, fill left out). The caches'
+The routed layout of release 1.5 (run 45, `flow/picture.py`, fill left out). The caches'
 macros are in the north-west and north-east corners and the scheduler's along the south
-edge. Flops are coloured by scan group (blue 0, red 1, green 2), the 72 spare-cell clusters
+edge. Flops are coloured by scan group (blue 0, red 1, green 2), the 73 spare-cell clusters
 are the black squares and the decap cells are pale. Release 1.4's picture is
 `runs/barometer_final.png`.
 
 ## Status
 
-The frozen RTL, bench and flow rebuild release 1.4 (commit 52d1ea3), the handed-off
-layout: **SIGNOFF PASS barometer: 31 passed** in its release run (run 38) and from an
-empty clone of 52d1ea3 (run 40, same layout byte for byte). This machine rebuilt it
-again with the same LEF and Liberty views (run 42).
+**Release 1.5 is signed off: SIGNOFF PASS barometer_1v5, 31 passed** in its release run
+(run 45, commit b1baa57), and it is the layout to hand off, with its LEF and Liberty views
+in `views/barometer_1v5/`. The frozen RTL, bench and flow still rebuild release 1.4
+(commit 52d1ea3): SIGNOFF PASS barometer, 31 passed, in its release run (run 38) and from
+an empty clone of 52d1ea3 (run 40, same layout byte for byte).
 
 **Release 1.5** applies three patches to a copy of the frozen sources and lays the copy
 out anew with the same flow (`make patched-layout`, `signoff/barometer_1v5.toml`):
@@ -35,15 +36,16 @@ out anew with the same flow (`make patched-layout`, `signoff/barometer_1v5.toml`
 - the result snapshot's check at its load edge: after a core reset, S1 bit 5 could rise
   with a snapshot taken at the edge that took the re-sent settings, beside S0 = 0.
 
-Its bench, model, unit benches, coverage and mutants pass, and CI runs them.
-**Release 1.5 is not signed off.** Run 43 laid the copy out at commit 583e6e7, and an
-empty clone built the same layout byte for byte; the sign-off of that build gave
-**SIGNOFF FAIL**: func hold at the fast corner misses by 2.4 ps on one input-port path to
-a tag macro, and 11 antenna-diode pins exceed the slow corner's transition limit (1.297
-against 1.263 ns). Both stand in `signoff/pending` with the record of the excepted
-endpoints, and need an ECO on the routed database. The own checks and the production
-March pass but `check-spares`. Release 1.4 stays the layout handed off. Run 42's layout
-(SIGNOFF PASS, 31 passed, commit c544904) lacks the snapshot mend.
+Its bench, model, unit benches, coverage and mutants pass, and CI runs them. Run 43 laid
+the copy out at commit 583e6e7 (an empty clone built the same layout byte for byte) and
+missed sign-off by 2.4 ps of fast-corner hold on one input path to a tag macro and by
+0.034 ns of slow transition on one net with eight antenna diodes. The patched flow now
+ends with a stage of its own, `5_7_mend` (`flow/mend.tcl`, change list
+`eco/mend_1v5.txt`), on the routed database: it resizes those two cells (runs 44 and 45)
+and adds a 73rd spare cluster where three routing-repair buffers lay up to 228.9 um from
+every cluster (run 45). The record and release runs then passed, and so do the own checks
+and the production March. `signoff/pending` is empty. Run 42's layout (SIGNOFF PASS,
+commit c544904) lacks the snapshot mend.
 
 The metal-only time-out ECO on release 1.4 (run 41, SIGNOFF FAIL on one goal) is not
 the release: the reset repair needs new flops, which spare cells do not serve. Its
@@ -51,47 +53,49 @@ scripts stay in the tree outside the build and run at commit 696c6d1.
 
 ## Results
 
-The figures are those of release 1.5's layout of run 43 (commit 583e6e7; later commits
-change no layout input), from the sign-off and own checks of its empty-clone build, except
-where a row names another run; rows marked 42 or 1.4 were not measured again on run 43.
+The figures are those of release 1.5's layout of run 45 (commit b1baa57), from its record
+and release runs and own checks in the working folder, except where a row names another
+run; rows marked 42, 43 or 1.4 were not measured again on run 45. Run 45 changed only the
+routed database's last stage, so the bench, coverage and mutant figures of the RTL are
+those of the sources of run 43.
 Timing is the sign-off command's, with its own extraction, propagated clocks, 5% derate
 and 0.25 ns setup uncertainty. Power and IR figures rest on the kit's SRAM Liberty views,
 whose fast view is at -55 C where the corner is at -40 C.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, twelve runs on the RTL | pass, 40 s | pass, 17.8 s of simulation | 43 |
-| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | 43, `+test=workload` |
-| idle cycles per word | 14 | 14 | 43, `+test=workload` |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | 43 |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | 43 |
-| bench on the synthesized and final netlists | pass | 24 of 24, four starts each | 43 |
-| equivalence, crossings, structure | pass | pass | 43 |
-| utilization, cells and macros over the core, decap left out | 52% (51.5% aimed at) | 51.14%; 59.53% with decap | 43, `check_utilization.py` |
-| setup, func, slow / typical / fast | 0 | +0.156 / +1.177 / +1.642 ns | 43 |
-| hold, func, slow / typical / fast | 0 | +0.108 / +0.044 / **-0.002 ns** (one path, `core_if_addr[10]` to a tag macro) | 43 |
-| setup, shift, slow / typical / fast | 0 | +3.648 / +4.800 / +5.396 ns | 43 |
-| hold, shift, slow / typical / fast | 0 | +0.263 / +0.144 / +0.064 ns | 43 |
-| transition, slow corner, func and shift | 1.263 ns | **1.297 ns** at 11 antenna-diode pins (`ANTENNA_318/A`) | 43 |
-| time for the AHB master's one-flop reset sample to resolve, slow / typ / fast | none set | 4.573 / 5.950 / 6.722 ns | 43, `make patched-resolution-time` |
-| skew per domain and shift group | 0.6 ns | 0.481 ns core (slow), 0.385 ns worst group | 43, `check_skew.py` |
-| largest scan group share | 40% | pass (group 0 35.5%) | 43, `check_scan.py` |
-| scan chains balanced | within 2% | 877 and 876 flops | 43, `check_scan.py` |
-| scan shift through every chain, final netlist | pass | pass | 43, `scan_tb.sv` |
-| no control output unknown after reset (Icarus, four states) | pass | pass | 43, `reset_tb.v` |
-| hold buffers, share of cell area | 8% | 0.47% (259 cells) | 43, `check_holdshare.py` |
-| power, func workload window (typical) | against 63.99 mW (release 1.4) | 64.09 mW (estimate, typical only) | 43 |
-| static IR, func window | 1.6% at the peak | 0.469% (typical) | 43 |
-| static IR, shift, alternating pattern, 1.25 times (typical) | 1.6% | 1.006% VDD | 43, `check_ir_shift.py` |
-| routing rules, antennas, grid, placement, macros | clean | pass, 0 violations, 0 opens | 43 |
-| LVS and DRC (kit deck) | clean | pass | 43 |
-| timing views against flat timing | 5 ps | 0.7 ps worst, every arc | 43, `make check-views` |
-| netlist with supply pins against the LVS netlist | equal, every supply pin on its rail | equal | 43, `make check-pg` |
-| strict reading of the kit's antenna deck | no gate over 200 | 0 markers | 43, `make antenna-strict` |
-| diode stage within its scope | no cell moved | pass | 43, `make check-eco-scope` |
-| spare cells, every standard cell within | 150 um of a cluster | **228.9 um** (`wire32338` and two more routing-repair buffers at the west edge), 72 clusters, 1,080 cells | 43, `make check-spares` |
-| production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 43, `make patched-production-march` |
-| reset falling across a clock edge, final netlist with cell delays, slow and fast | no torn AHB phase or table command | none on run 42's layout (store, refill, ring pass); release 1.4 tears both; not run on run 43 | 42, `make reset-edge-slow` |
+| bench, twelve runs on the RTL | pass, 40 s | pass, 24.4 s of simulation (beside other runs; 17.8 s in run 43) | 45 |
+| full test pass at a quarter of cycles idle | 600,000 cycles | 205,068 cycles | 45, `+test=workload` |
+| idle cycles per word | 14 | 14 | 45, `+test=workload` |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 27 / 19 | 45 |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.8% | 45 |
+| bench on the synthesized and final netlists | pass | 24 of 24, four starts each | 45 |
+| equivalence, crossings, structure | pass | pass | 45 |
+| utilization, cells and macros over the core, decap left out | 52% (51.5% aimed at) | 51.15%; 59.54% with decap | 45, `check_utilization.py` |
+| setup, func, slow / typical / fast | 0 | +0.155 / +1.177 / +1.642 ns | 45 |
+| hold, func, slow / typical / fast | 0 | +0.107 / +0.045 / +0.006 ns (`core_if_req` to `u_icache_data0.u_macro/A_ADDR[4]`) | 45 |
+| setup, shift, slow / typical / fast | 0 | +3.648 / +4.800 / +5.396 ns | 45 |
+| hold, shift, slow / typical / fast | 0 | +0.263 / +0.144 / +0.064 ns | 45 |
+| transition, slow corner, func and shift | 1.263 ns (lower at macro pins) | 0 pins over; closest 0.591 ns at `u_icache_tag0.u_macro/A_ADDR[4]` against its 0.595 ns | 45 |
+| time for the AHB master's one-flop reset sample to resolve, slow / typ / fast | none set | 4.573 / 5.950 / 6.722 ns | 45, `make patched-resolution-time` |
+| skew per domain and shift group | 0.6 ns | 0.481 ns core (slow), 0.385 ns worst group | 45, `check_skew.py` |
+| largest scan group share | 40% | 37.3% (group 2) | 45, `check_scan.py` |
+| scan chains balanced | within 2% | 877 and 876 flops | 45, `check_scan.py` |
+| scan shift through every chain, final netlist | pass | pass | 45, `scan_tb.sv` |
+| no control output unknown after reset (Icarus, four states) | pass | pass | 45, `reset_tb.v` |
+| hold buffers, share of cell area | 8% | 0.47% (259 cells) | 45, `check_holdshare.py` |
+| power, func workload window (typical) | against 63.99 mW (release 1.4) | 64.09 mW (estimate, typical only) | 45 |
+| static IR, func window | 1.6% at the peak | 0.469% (typical) | 45 |
+| static IR, shift, alternating pattern, 1.25 times (typical) | 1.6% | 1.006% VDD | 45, `check_ir_shift.py` |
+| routing rules, antennas, grid, placement, macros | clean | pass, 0 violations, 0 opens | 45 |
+| LVS and DRC (kit deck) | clean | pass | 45 |
+| timing views against flat timing | 5 ps | 0.7 ps worst, every arc | 45, `make check-views` |
+| netlist with supply pins against the LVS netlist | equal, every supply pin on its rail | equal | 45, `make check-pg` |
+| strict reading of the kit's antenna deck | no gate over 200 | 0 markers | 45, `make antenna-strict` |
+| diode and resize stages within their scope | no cell moved but the listed ones | pass | 45, `make check-eco-scope` |
+| spare cells, every standard cell within | 150 um of a cluster | 142.9 um worst, 73 clusters, 1,095 cells | 45, `make check-spares` |
+| production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 45, `make patched-production-march` |
+| reset falling across a clock edge, final netlist with cell delays, slow and fast | no torn AHB phase or table command | none on run 42's layout (store, refill, ring pass); release 1.4 tears both; running on run 45 | 42, `make reset-edge-slow` |
 | abstract routed in a trial top | no violation or open | 1.4: 0 violations, 533 of 533 pins; not run on 1.5 | 38 |
 | static IR and power at the slow and fast corners | 1.6% | 1.4: 0.475% func, 0.974% shift (slow); not run on 1.5 | 38 |
 | port logs of the RTL and both netlists | equal | 1.4: equal, 198,261 lines; not run on 1.5 | 38 |
@@ -99,14 +103,15 @@ whose fast view is at -55 C where the corner is at -40 C.
 
 ## Open weaknesses
 
-- Release 1.5 (run 43) misses func hold at the fast corner by 2.4 ps and the slow
-  transition limit at 11 pins; no ECO on its routed database is made yet. Its empty-clone
-  build ran `make patched-checks` only, not the whole `make signoff`. Its trial top, power
-  and IR at the slow and fast corners, the reset-edge sweep and the port-log replay were
-  not run on its layout.
-- `make check-spares` fails on release 1.5 (in `signoff/pending`): the spare stage places
-  its clusters from the placed cells, and three buffers that the routing repair added at
-  the west edge lie up to 228.9 um from the nearest cluster.
+- Release 1.5's fast-corner func hold is +0.006 ns at sign-off (`core_if_req` to an
+  instruction-cache data macro's address pin), and three more macro inputs read about
+  +0.01 ns in a session on sign-off's parasitics: closed, with little margin.
+- Release 1.5's last stage (`eco/mend_1v5.txt`) is a change list written for one layout,
+  by instance name; the stage stops on any other layout, so a change to the flow or the
+  sources ahead of it needs a new list. Its spare cluster repeats the spare stage's code
+  (`flow/spares.tcl`), whose change would rerun both releases' layouts. The spare stage
+  itself still places its clusters from the cells of global placement, so the routing
+  repair can again put buffers beyond 150 um in another layout.
 - The patched layout needs two settings of its own (`flow/route_patched.tcl`): a Metal4
   reserve of 5% over the north pin band, and a second repair after legalizing at global
   route, because the first legalization moved a cell 87 um (run 42).
@@ -156,12 +161,12 @@ The IHP SG13G2 kit must be installed under `$PDK_ROOT`, and ORFS's platform file
 | `make rc-fit`, `make rc-compare` | fit the flow's wire figures to the sign-off extraction, and measure the estimators |
 | `make slew-report`, `make power-corners` | slowest transitions per mode and corner, and power and IR per corner |
 | `make views`, `make views-commit`, `make check-views` | hand-off views in `build/barometer/views/`, copy to `views/`, compare with flat timing |
-| `make check-pg`, `make antenna-strict`, `make check-eco-scope` | own checks of the supply-pin netlist, the strict antenna reading and the diode stage's scope (each with a `-fault` target, as has the abstract check) |
+| `make check-pg`, `make antenna-strict`, `make check-eco-scope` | own checks of the supply-pin netlist, the strict antenna reading and the scope of the diode stage and of release 1.5's resize stage (each with a `-fault` target, as has the abstract check) |
 | `make production-march`, `make replay-compare`, `make reset-edge-slow` | production March on the final netlist, port logs of RTL and netlists compared, and resets swept across clock edges on the final netlist with delays (also `-fast`, `-zero`) |
 | `make check-spares`, `make metal-eco`, `make metal-eco-signoff` | the spare cells' mix, ties and spacing (with a `-fault` target), and the metal-only ECO trial with its sign-off run |
 | `make trial-top`, `make trial-top-drc` | the abstract routed in a chip-style top, and DRC across its edges |
 | `make patched-sources`, `make patched-ci` | release 1.5's patched copy in `build/barometer_1v5/src`, and its model tests, bench, coverage, mutants and unit benches (CI) |
-| `make patched-layout`, `make patched-checks` | the whole flow and views on the patched copy, then its sign-off, own checks, production March and reset-sample resolution time; `patched-*` forms of the other targets run on it too |
+| `make patched-layout`, `make patched-checks` | the whole flow on the patched copy with its last stage `5_7_mend` (`eco/mend_1v5.txt`), and its views, then its sign-off, own checks, production March and reset-sample resolution time; `patched-*` forms of the other targets run on it too |
 | `make signoff` | release 1.4's build, sign-off and own checks, then release 1.5's (hours, outside CI) |
 
 Stages depend on the content of their sources, not their dates, so a new checkout over a
