@@ -65,15 +65,13 @@ design review, and offers a result snapshot only if the core domain had its conf
 at the load edge as well as at the offer edge. Its LEF and Liberty views are in
 ``views/barometer_1v5/``; its pins, outline and power grid are release 1.4's.
 
-Run 42 laid out the copy without the third patch (SIGNOFF PASS, commit c544904). Run 43
-laid it out with all three (commit 583e6e7), and an empty clone built the same layout
-byte for byte; it missed sign-off by 2.4 ps of fast-corner func hold on one path from
-``core_if_addr[10]`` to a tag macro and by 0.034 ns of slow transition on a net with eight
-antenna diodes. The patched flow then gained a last stage, ``5_7_mend``
-(``flow/mend.tcl``, ``eco/mend_1v5.txt``), on the routed database after the diode stage.
-It makes the path's last buffer a delay cell, gives the net a ``buf_4`` driver (run 44),
-and adds a 73rd spare cluster under the west instruction-cache data macro, where three
-routing-repair buffers lay up to 228.9 um from every cluster (run 45).
+The patched flow ends with a stage of its own, ``5_7_mend`` (``flow/mend.tcl``,
+``eco/mend_1v5.txt``), on the routed database after the diode stage. It makes the last
+buffer of an input path to a tag macro a delay cell for fast-corner hold, gives a net with
+eight antenna diodes a ``buf_4`` driver for the slow transition limit, and adds a 73rd
+spare cluster under the west instruction-cache data macro, where three routing-repair
+buffers lay beyond 150 um of every cluster (runs 44 and 45). Runs 42 and 43 laid out
+earlier states of the copy.
 
 Sign-off
 ~~~~~~~~

@@ -282,14 +282,16 @@ antenna-strict-fault: tests/cases/antenna_strict_release_1v0.lyrdb scripts/anten
 # Analyse power and drop at the slow and fast corners
 # Func mode runs the sign-off command's power and ir checks at each corner,
 # and shift mode runs the project's script on the sign-off extraction.
+# POWER_NAME names the configurations signoff/analysis/$(POWER_NAME)_CORNER.toml
+POWER_NAME ?= power
 power-corners: $(BUILD_DIR)/final.odb $(foreach corner,$(CORNERS),$(VIEWS)/barometer_$(corner).spef)
 	$(STAGE_LOG) for corner in slow fast; do \
-	  signoff run signoff/analysis/power_$$corner.toml --only power,ir -D layout=$(BUILD_DIR)/final -j $(JOBS) --out build/signoff/power_$$corner || exit 1; \
-	  python3 scripts/tap_currents.py build/signoff/power_$$corner/ir || exit 1; \
+	  signoff run signoff/analysis/$(POWER_NAME)_$$corner.toml --only power,ir -D layout=$(BUILD_DIR)/final -j $(JOBS) --out build/signoff/$(POWER_NAME)_$$corner || exit 1; \
+	  python3 scripts/tap_currents.py build/signoff/$(POWER_NAME)_$$corner/ir || exit 1; \
 	done 2>&1 | tee $(BUILD_DIR)/logs/power_corners.log
 	$(STAGE_LOG) for corner in $(CORNERS); do \
 	  python3 scripts/check_ir_shift.py $< --sdc $(SHIFT_SDC) --spef $(VIEWS)/barometer_$$corner.spef --corner $$corner \
-	    --threads $(JOBS) --currents --out build/signoff/ir_shift_$$corner || exit 1; \
+	    --threads $(JOBS) --currents --out build/signoff/ir_shift_$(POWER_NAME)_$$corner || exit 1; \
 	done 2>&1 | tee $(BUILD_DIR)/logs/ir_shift_corners.log
 
 # Checks of the final layout

@@ -15,7 +15,7 @@ PATCHED_OWN_CHECKS = check-utilization check-spares check-skew check-holdshare c
 
 .PHONY: patched-sources patched-test patched-bench patched-unit patched-ci patched-place patched-check-floorplan patched-early patched-layout \
   patched-signoff patched-own-checks patched-production-march patched-replay-compare patched-power-corners \
-  patched-views-commit patched-picture patched-checks patched-resolution-time
+  patched-views-commit patched-picture patched-checks patched-resolution-time patched-reset-edge patched-trial-top
 
 patched-sources: $(PATCHED_DIR)/design.json
 
@@ -77,7 +77,15 @@ patched-production-march: patched-layout
 	$(PATCHED_MAKE) -j 3 production-march
 
 patched-power-corners: patched-layout
-	$(PATCHED_MAKE) power-corners
+	$(PATCHED_MAKE) power-corners POWER_NAME=power_1v5
+
+# Sweep the resets across clock edges on the final netlist with cell delays
+patched-reset-edge: patched-layout
+	$(PATCHED_MAKE) reset-edge-slow reset-edge-fast
+
+# Route the committed abstract in the trial top
+patched-trial-top:
+	$(MAKE) -C tests/integration run check-fault BUILD=$(CURDIR)/build/trial_top_1v5 ABSTRACT=views/barometer_1v5/barometer.lef
 
 patched-views-commit: patched-layout
 	$(PATCHED_MAKE) views-commit COMMITTED_DIR=views/barometer_1v5

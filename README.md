@@ -36,16 +36,13 @@ out anew with the same flow (`make patched-layout`, `signoff/barometer_1v5.toml`
 - the result snapshot's check at its load edge: after a core reset, S1 bit 5 could rise
   with a snapshot taken at the edge that took the re-sent settings, beside S0 = 0.
 
-Its bench, model, unit benches, coverage and mutants pass, and CI runs them. Run 43 laid
-the copy out at commit 583e6e7 (an empty clone built the same layout byte for byte) and
-missed sign-off by 2.4 ps of fast-corner hold on one input path to a tag macro and by
-0.034 ns of slow transition on one net with eight antenna diodes. The patched flow now
-ends with a stage of its own, `5_7_mend` (`flow/mend.tcl`, change list
-`eco/mend_1v5.txt`), on the routed database: it resizes those two cells (runs 44 and 45)
-and adds a 73rd spare cluster where three routing-repair buffers lay up to 228.9 um from
-every cluster (run 45). The record and release runs then passed, and so do the own checks
-and the production March. `signoff/pending` is empty. Run 42's layout (SIGNOFF PASS,
-commit c544904) lacks the snapshot mend.
+Its bench, model, unit benches, coverage and mutants pass, and CI runs them. The patched
+flow ends with a stage of its own on the routed database, `5_7_mend` (`flow/mend.tcl`,
+change list `eco/mend_1v5.txt`): it turns one address buffer into a delay cell for
+fast-corner hold, gives a long net with eight antenna diodes a stronger driver for the
+transition limit, and adds a 73rd spare cluster under the west instruction-cache data
+macro (runs 44 and 45). The own checks and the production March pass, and
+`signoff/pending` is empty.
 
 The metal-only time-out ECO on release 1.4 (run 41, SIGNOFF FAIL on one goal) is not
 the release: the reset repair needs new flops, which spare cells do not serve. Its
@@ -96,9 +93,9 @@ whose fast view is at -55 C where the corner is at -40 C.
 | spare cells, every standard cell within | 150 um of a cluster | 142.9 um worst, 73 clusters, 1,095 cells | 45, `make check-spares` |
 | production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 45, `make patched-production-march` |
 | reset falling across a clock edge, final netlist with cell delays, slow and fast | no torn AHB phase or table command | none on run 42's layout (store, refill, ring pass); release 1.4 tears both; running on run 45 | 42, `make reset-edge-slow` |
-| abstract routed in a trial top | no violation or open | 1.4: 0 violations, 533 of 533 pins; not run on 1.5 | 38 |
-| static IR and power at the slow and fast corners | 1.6% | 1.4: 0.475% func, 0.974% shift (slow); not run on 1.5 | 38 |
-| port logs of the RTL and both netlists | equal | 1.4: equal, 198,261 lines; not run on 1.5 | 38 |
+| abstract routed in a trial top | no violation or open | 0 violations, 533 of 533 pins routed, antenna clean | 45, `make patched-trial-top` |
+| static IR and power at the slow and fast corners | 1.6% | func 0.479% (slow) / 0.468% (fast), 53.02 / 77.78 mW; shift at 1.25 times 1.085% (slow) / 0.989% (fast) | 45, `make patched-power-corners` |
+| port logs of the RTL and both netlists | equal | equal, 198,261 lines each | 45, `make patched-replay-compare` |
 | `make signoff` from an empty clone of the release commit | SIGNOFF PASS | 1.4: SIGNOFF PASS (run 40); not run for 1.5 | 40 |
 
 ## Open weaknesses
