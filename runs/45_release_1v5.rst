@@ -67,3 +67,18 @@ ECO scope (19 cells added: the diode stage's four and cluster 72; two resized); 
 antenna reading 0 markers. ``make patched-production-march``: fault-free, 12 of 12
 injected faults reported, slow and fast SDF runs pass. ``make patched-resolution-time``:
 4.573 / 5.950 / 6.722 ns at slow / typ / fast, as in run 43.
+
+Other checks on this layout
+---------------------------
+
+- ``make patched-trial-top``: the committed abstract routed in the trial top, 0
+  violations, 533 of 533 block pins routed without an open, antenna report clean; the
+  check's faults (moved pin, cut net, abstracts with wrong antenna figures) fail.
+- ``make patched-power-corners`` (release 1.5's own configurations at the slow and fast
+  corners, typical-corner activity): func power 53.02 / 77.78 mW, func static drop
+  0.479% / 0.468% VDD; shift drop at 1.25 times 1.085% / 0.989% (``check_ir_shift.py``).
+- ``make patched-replay-compare``: port logs of the RTL, the synthesized and the final
+  netlist equal over 198,261 lines.
+- ``make patched-reset-edge``: the sweeps ``store``, ``refill`` and ``ring`` pass at the
+  slow and fast corners (store and refill 63 to 64 points, ring 39 points, at each
+  corner), none torn.

@@ -92,7 +92,7 @@ whose fast view is at -55 C where the corner is at -40 C.
 | diode and resize stages within their scope | no cell moved but the listed ones | pass | 45, `make check-eco-scope` |
 | spare cells, every standard cell within | 150 um of a cluster | 142.9 um worst, 73 clusters, 1,095 cells | 45, `make check-spares` |
 | production March C- on the final netlist, 13 memories | pass, each injected fault reported | pass, 12 of 12 faults, slow and fast SDF runs pass | 45, `make patched-production-march` |
-| reset falling across a clock edge, final netlist with cell delays, slow and fast | no torn AHB phase or table command | none on run 42's layout (store, refill, ring pass); release 1.4 tears both; running on run 45 | 42, `make reset-edge-slow` |
+| reset falling across a clock edge, final netlist with cell delays, slow and fast | no torn AHB phase or table command | none: store, refill and ring pass at both corners; release 1.4 tears both (run 42) | 45, `make patched-reset-edge` |
 | abstract routed in a trial top | no violation or open | 0 violations, 533 of 533 pins routed, antenna clean | 45, `make patched-trial-top` |
 | static IR and power at the slow and fast corners | 1.6% | func 0.479% (slow) / 0.468% (fast), 53.02 / 77.78 mW; shift at 1.25 times 1.085% (slow) / 0.989% (fast) | 45, `make patched-power-corners` |
 | port logs of the RTL and both netlists | equal | equal, 198,261 lines each | 45, `make patched-replay-compare` |
