@@ -22,7 +22,7 @@ clone, so the clean clones of releases 1.0 to 1.3 passed one check fewer.
    * - 1.5
      - b1baa57
      - run 45
-     - see Release 1.5
+     - run 45 (layout and sign-off)
      - pass time-out, reset-crossing repair and snapshot check as patches of the frozen
        sources, laid out anew; a resize stage with a 73rd spare cluster after routing
    * - 1.4
@@ -86,6 +86,13 @@ The project's own checks (utilization 51.15%, spares within 142.9 um, skew, hold
 scan, shift IR, reset and scan simulations, views, supply-pin netlist, ECO scope, strict
 antenna reading) and the production March passed on the same layout
 (runs/45_release_1v5.rst).
+
+An empty clone with an empty ``HOME`` built the layout at commit 697f78b and, pulled to
+commit d23f7c7, redid the last stage onward; its final database, DEF, netlist, LEF and
+six Liberty views equal the working folder's byte for byte, and its sign-off run gave
+SIGNOFF PASS barometer_1v5, 30 passed (lock not applicable beside the clone). The whole
+``make signoff`` from one empty clone, which rebuilds release 1.4 as well, was not run
+for this release.
 
 Release 1.4
 -----------

@@ -82,3 +82,21 @@ Other checks on this layout
 - ``make patched-reset-edge``: the sweeps ``store``, ``refill`` and ``ring`` pass at the
   slow and fast corners (store and refill 63 to 64 points, ring 39 points, at each
   corner), none torn.
+
+Empty clone
+-----------
+
+An empty clone of commit 697f78b (run 44's stage), with an empty ``HOME`` and its own
+empty build folder, ran ``make patched-layout JOBS=8`` beside the runs above (200 min):
+its ``5_6_diodes.odb`` and synthesis netlist equal the working folder's and its
+``final.def`` equals run 44's, byte for byte. Pulled to commit d23f7c7 (the later
+commits change the stage's list and script, the checks and the documents), the same
+clone redid the stage onward (16 min): the stage's database, ``final.def``,
+``final.v``, the LEF and the six Liberty views equal run 45's byte for byte. Its
+``make patched-signoff`` (``signoff run signoff/barometer_1v5.toml -j 8``, 45 min)::
+
+   SIGNOFF PASS barometer_1v5: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock check does not apply there, since the specification's limits do not lie beside
+the clone. The whole ``make signoff`` (releases 1.4 and 1.5 from one empty clone) was not
+run.

@@ -202,4 +202,6 @@ run  what ran                         result
 44   resize stage, two cells          SIGNOFF PASS, 30 passed (record); hold fast +0.006 ns
 45   resize stage with spare cluster  record and release: SIGNOFF PASS, 30 and 31 passed
 45   own checks, production March     all pass, spares 142.9 um; 12 of 12; SDF pass
+45   empty clone, layout, sign-off    same layout and views; SIGNOFF PASS, 30 passed
+45   trial top, power, replay, edge   0 violations; IR 0.479%; logs equal; sweeps pass
 ===  ===============================  ==================================================

@@ -50,11 +50,9 @@ scripts stay in the tree outside the build and run at commit 696c6d1.
 
 ## Results
 
-The figures are those of release 1.5's layout of run 45 (commit b1baa57), from its record
+The figures are those of release 1.5's layout of run 45 (commit b1baa57; later commits change no layout input), from its record
 and release runs and own checks in the working folder, except where a row names another
-run; rows marked 42, 43 or 1.4 were not measured again on run 45. Run 45 changed only the
-routed database's last stage, so the bench, coverage and mutant figures of the RTL are
-those of the sources of run 43.
+run; rows marked 42, 43 or 1.4 were not measured again on run 45.
 Timing is the sign-off command's, with its own extraction, propagated clocks, 5% derate
 and 0.25 ns setup uncertainty. Power and IR figures rest on the kit's SRAM Liberty views,
 whose fast view is at -55 C where the corner is at -40 C.
@@ -96,13 +94,16 @@ whose fast view is at -55 C where the corner is at -40 C.
 | abstract routed in a trial top | no violation or open | 0 violations, 533 of 533 pins routed, antenna clean | 45, `make patched-trial-top` |
 | static IR and power at the slow and fast corners | 1.6% | func 0.479% (slow) / 0.468% (fast), 53.02 / 77.78 mW; shift at 1.25 times 1.085% (slow) / 0.989% (fast) | 45, `make patched-power-corners` |
 | port logs of the RTL and both netlists | equal | equal, 198,261 lines each | 45, `make patched-replay-compare` |
-| `make signoff` from an empty clone of the release commit | SIGNOFF PASS | 1.4: SIGNOFF PASS (run 40); not run for 1.5 | 40 |
+| the layout rebuilt and signed off from an empty clone | SIGNOFF PASS, same layout | 1.5: same final DEF, netlist and views byte for byte, SIGNOFF PASS (30 passed, lock not applicable there); the whole `make signoff` of both releases not run. 1.4: SIGNOFF PASS (run 40) | 45 |
 
 ## Open weaknesses
 
 - Release 1.5's fast-corner func hold is +0.006 ns at sign-off (`core_if_req` to an
   instruction-cache data macro's address pin), and three more macro inputs read about
   +0.01 ns in a session on sign-off's parasitics: closed, with little margin.
+- Release 1.5's empty-clone build ran `make patched-layout` in two steps (at 697f78b, then
+  the last stage onward at d23f7c7) and `make patched-signoff`, not the whole
+  `make signoff`, which rebuilds release 1.4 too (about 6 h).
 - Release 1.5's last stage (`eco/mend_1v5.txt`) is a change list written for one layout,
   by instance name; the stage stops on any other layout, so a change to the flow or the
   sources ahead of it needs a new list. Its spare cluster repeats the spare stage's code
